@@ -28,7 +28,7 @@ TILE_PLACE_INPUTS     := $(TILE_BUILD)/2_floorplan.odb $(TILE_LIBRARY) flow/plac
                          flow/scan_stitch.tcl
 TILE_CTS_INPUTS       := $(TILE_BUILD)/3_place.odb $(TILE_LIBRARY) flow/cts.tcl flow/nlc_tile/clock.tcl
 TILE_ROUTE_INPUTS     := $(TILE_BUILD)/4_cts.odb $(TILE_LIBRARY) flow/route.tcl
-TILE_ECO_INPUTS       := $(TILE_BUILD)/5_route.odb $(TILE_LIBRARY) flow/nlc_tile/eco.tcl
+TILE_ECO_INPUTS       := $(TILE_BUILD)/5_route.odb $(TILE_LIBRARY) flow/eco.tcl
 TILE_FINISH_INPUTS    := $(TILE_BUILD)/5_eco.odb $(TILE_LIBRARY) flow/finish.tcl
 TILE_GDS_INPUTS       := $(TILE_BUILD)/6_final.def flow/nlc_tile/stream_gds.py
 TILE_VIEW_INPUTS      := $(TILE_BUILD)/6_final.odb $(TILE_LIBRARY) flow/nlc_tile/views.tcl \
@@ -97,7 +97,7 @@ $(TILE_BUILD)/5_route.odb: $(TILE_HASH)/5_route.sha256
 # Timing repair on the extracted routed tile
 $(TILE_BUILD)/5_eco.odb: $(TILE_HASH)/5_eco.sha256
 	@mkdir -p $(TILE_LOG)
-	$(TILE_OPENROAD) -log $(TILE_LOG)/5_eco.log flow/nlc_tile/eco.tcl
+	$(TILE_OPENROAD) -log $(TILE_LOG)/5_eco.log flow/eco.tcl
 
 # Fill, final database, DEF, netlist and SPEF
 $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def &: $(TILE_HASH)/6_final.sha256

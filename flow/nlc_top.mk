@@ -10,6 +10,9 @@ TOP_BUILD    := build/nlc_top
 TOP_HASH     := $(TOP_BUILD)/hash
 TOP_LOG      := $(TOP_BUILD)/logs
 TOP_OPENROAD := FLOW_BLOCK=nlc_top openroad -no_init -no_splash -threads 4 -exit
+# Detailed routing of the top runs on eight threads; each stage's thread
+# count is fixed, so that a rebuild repeats its results exactly.
+TOP_ROUTE_OPENROAD := FLOW_THREADS=8 FLOW_BLOCK=nlc_top openroad -no_init -no_splash -threads 8 -exit
 
 TOP_TILE_RTL := rtl/nlc_pkg.sv rtl/nlc_clock_gate.sv rtl/nlc_corrector.sv \
                 rtl/nlc_grad_lane.sv rtl/nlc_tile.sv
@@ -39,7 +42,8 @@ TOP_PLACE_INPUTS     := $(TOP_BUILD)/2_floorplan.odb $(TOP_TILE_VIEWS) $(TOP_LIB
 TOP_CTS_INPUTS       := $(TOP_BUILD)/3_place.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) \
                         flow/cts.tcl flow/nlc_top/clock.tcl flow/nlc_top/cts_report.tcl
 TOP_ROUTE_INPUTS     := $(TOP_BUILD)/4_cts.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/route.tcl
-TOP_FINISH_INPUTS    := $(TOP_BUILD)/5_route.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/finish.tcl
+TOP_ECO_INPUTS       := $(TOP_BUILD)/5_route.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/eco.tcl
+TOP_FINISH_INPUTS    := $(TOP_BUILD)/5_eco.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/finish.tcl
 TOP_GDS_INPUTS       := $(TOP_BUILD)/6_final.def $(TOP_TILE_VIEWS) $(TOP_TILE_GDS) flow/nlc_top/stream_gds.py
 TOP_VIEW_INPUTS      := $(TOP_BUILD)/6_final.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) \
                         flow/nlc_top/views.tcl constraints/nlc_top.views.sdc
@@ -47,12 +51,13 @@ TOP_VIEW_INPUTS      := $(TOP_BUILD)/6_final.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY
 # ----------------------------------------------------------------------------
 # Stage targets
 # ----------------------------------------------------------------------------
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-check
 top-synth:     $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place:     $(TOP_BUILD)/3_place.odb
 top-cts:       $(TOP_BUILD)/4_cts.odb
 top-route:     $(TOP_BUILD)/5_route.odb
+top-eco:       $(TOP_BUILD)/5_eco.odb
 top-final:     $(TOP_BUILD)/6_final.gds $(TOP_VIEWS)
 
 # Content hashes
@@ -61,6 +66,7 @@ $(TOP_HASH)/2_floorplan.sha256: $(TOP_FLOORPLAN_INPUTS) TOP_FORCE
 $(TOP_HASH)/3_place.sha256:     $(TOP_PLACE_INPUTS) TOP_FORCE
 $(TOP_HASH)/4_cts.sha256:       $(TOP_CTS_INPUTS) TOP_FORCE
 $(TOP_HASH)/5_route.sha256:     $(TOP_ROUTE_INPUTS) TOP_FORCE
+$(TOP_HASH)/5_eco.sha256:       $(TOP_ECO_INPUTS) TOP_FORCE
 $(TOP_HASH)/6_final.sha256:     $(TOP_FINISH_INPUTS) TOP_FORCE
 $(TOP_HASH)/6_gds.sha256:       $(TOP_GDS_INPUTS) TOP_FORCE
 $(TOP_HASH)/6_views.sha256:     $(TOP_VIEW_INPUTS) TOP_FORCE
@@ -105,12 +111,17 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_HASH)/4_cts.sha256
 # Global and detailed route
 $(TOP_BUILD)/5_route.odb: $(TOP_HASH)/5_route.sha256
 	@mkdir -p $(TOP_LOG)
-	$(TOP_OPENROAD) -log $(TOP_LOG)/5_route.log flow/route.tcl
+	$(TOP_ROUTE_OPENROAD) -log $(TOP_LOG)/5_route.log flow/route.tcl
+
+# Setup and hold repair on the routed database's extraction
+$(TOP_BUILD)/5_eco.odb: $(TOP_HASH)/5_eco.sha256
+	@mkdir -p $(TOP_LOG)
+	$(TOP_ROUTE_OPENROAD) -log $(TOP_LOG)/5_eco.log flow/eco.tcl
 
 # Fill, final database, DEF, netlist and SPEF
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_HASH)/6_final.sha256
 	@mkdir -p $(TOP_LOG)
-	FINISH_SOURCE=5_route $(TOP_OPENROAD) -log $(TOP_LOG)/6_final.log flow/finish.tcl
+	FINISH_SOURCE=5_eco $(TOP_OPENROAD) -log $(TOP_LOG)/6_final.log flow/finish.tcl
 
 # GDS from the final DEF, the kit's cell layouts and the tile's GDS. The
 # memory is a black box with an abstract only.

@@ -4,6 +4,12 @@
 source flow/lib/platform.tcl
 source flow/lib/stage.tcl
 
+# A block may route on more threads than its other stages (FLOW_THREADS);
+# the count is fixed in the block's make file, so that a rerun repeats.
+if {[info exists ::env(FLOW_THREADS)]} {
+    set_thread_count $::env(FLOW_THREADS)
+}
+
 set clock_tree_built 1
 open_stage 4_cts
 set_propagated_clock [all_clocks]

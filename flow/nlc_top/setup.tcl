@@ -156,6 +156,15 @@ set clock_layers       M4-M7
 set route_adjustment   0.25
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Nets of cells within the reach of a new or moved cell are routed again,
+# since an ECO route on the top stopped on pins that lost their access.
+set eco_setup_margin   0
+set eco_hold_margin    6
+set eco_neighbour_reach 1.0
+
+# ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 # Plain fillers only, since decap cells placed after routing can break

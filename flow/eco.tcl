@@ -1,8 +1,12 @@
 # ============================================================================
-# eco.tcl : nlc_tile timing repair on the routed database
+# eco.tcl : timing repair on the routed database
 # ============================================================================
 source flow/lib/platform.tcl
 source flow/lib/stage.tcl
+
+if {[info exists ::env(FLOW_THREADS)]} {
+    set_thread_count $::env(FLOW_THREADS)
+}
 
 set clock_tree_built 1
 open_stage 5_route
@@ -78,6 +82,39 @@ foreach inst $changed {
         }
     }
 }
+
+# A cell beside a new or moved one can lose the access of its pins to the
+# old wires, and the router then stops (DRT-1231). Where a block sets a reach,
+# the signal nets of cells that near are routed again too. Clock nets keep
+# their wires, so the tree's latencies stay as built.
+if {[info exists eco_neighbour_reach]} {
+    set reach [expr {round($eco_neighbour_reach * [$block getDbUnitsPerMicron])}]
+    set windows {}
+    foreach inst $changed {
+        set box [$inst getBBox]
+        lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                              [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    set neighbours 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach window $windows {
+            lassign $window x1 y1 x2 y2
+            if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
+            incr neighbours
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+                    dict set touched [$net getName] $net
+                }
+            }
+            break
+        }
+    }
+    puts "ECO: $neighbours cells within $eco_neighbour_reach um of a changed cell"
+}
+
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
