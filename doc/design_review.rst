@@ -32,10 +32,10 @@ DR-2   high      Accumulators behind the adaptation clock gate lost tap       Cl
 DR-3   high      After a hold of H cycles the next DELAY - 10 - H updates     The fill counter restarts at every held edge, so pairing          bench run hold
                  paired each error with the samples of a word H cycles        resumes only with words loaded after the hold
                  earlier.                                                     (interface, 6.4).
-DR-4   high      Six memories in one row at 3 mW each drew about              Two memory groups, each under a bump of each rail; bump map    s  ignoff ir at both levels with the bump
+DR-4   high      Six memories in one row at 3 mW each drew about              Two memory groups, each under a bump of each rail; bump map       signoff ir at both levels with the bump
                  6.6 W/mm2 and the top's drop read 2.8% to 4.5% between       stated; the limit is split 2.5% top and 0.5% tile.                map; the IR split check
                  bumps.
-DR-5   medium    A 10-bit tap written as two bytes was applied torn           The low byte waits in the ring domain and the high-byte write  b  ench run tap_update
+DR-5   medium    A 10-bit tap written as two bytes was applied torn           The low byte waits in the ring domain and the high-byte write     bench run tap_update
                  (0x0FF to 0x100 passed through 0x1FF) and read back torn.    carries the whole tap. A low-byte read latches the high bits
                                                                               (interface, 7.5, 7.7).
 DR-6   medium    A write in the frame after another was taken or refused      The least spacing is 12 ring_clk cycles, at which every write     bench run ring_spacing
@@ -46,8 +46,8 @@ DR-7   medium    Reading STEP in the frame after writing it returned the      An
 DR-8   medium    A write lost to an smp reset that began with its status      The smp reset is synchronized into ring_clk, lasts at least       bench runs reset_smp, reset_both;
                  byte was reported as taken.                                  three ring_clk cycles, drops a write in transfer and sets         signoff crossings
                                                                               WRITE_LOST (interface, 7.4, 8.1).
-DR-9   medium    Six memories with all pins on one 33.6 um edge could not     Two upright groups below the keep-out (four each at depth 4),  t  op floorplan and placement run; the
-                 stand in one row, and their hold buffers were in no          in pairs facing across a 10 um pin channel; hold buffers       f  loorplan check; top_cts_2 (hold buffers)
+DR-9   medium    Six memories with all pins on one 33.6 um edge could not     Two upright groups below the keep-out (four each at depth 4),     top floorplan and placement run; the
+                 stand in one row, and their hold buffers were in no          in pairs facing across a 10 um pin channel; hold buffers          floorplan check; top_cts_2 (hold buffers)
                  estimate.                                                    counted in the top's area (specification, section 6).
 DR-10  medium    Tying the input width and the buffer word to ORDER2_DEPTH    Depth 3 stays unless another depth in range comes nearer          tile_synth_first in runs/ (depth 4 came
                  made depth 4 need 35 samples and eight memories.             29,000 cells a tile, and then the interface is restated first.    nearest and the interface was restated)

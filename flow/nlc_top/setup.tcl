@@ -160,7 +160,8 @@ set route_adjustment   0.25
 # ----------------------------------------------------------------------------
 # Nets of cells within the reach of a new or moved cell are routed again,
 # since an ECO route on the top stopped on pins that lost their access.
-set eco_setup_margin   0
+# Setup keeps 3 ps in hand for the new routes of about 1,700 nets.
+set eco_setup_margin   3
 set eco_hold_margin    6
 set eco_neighbour_reach 1.0
 
