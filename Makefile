@@ -49,7 +49,7 @@ check-floorplan-fails: build/nlc_tile/3_place.odb
 signoff: tile-final top-final
 	signoff run signoff/nlc_tile.toml --out build/signoff/nlc_tile
 	signoff run signoff/nlc_top.toml --out build/signoff/nlc_top
-	$(MAKE) --no-print-directory checks tile-check-final top-check
+	$(MAKE) --no-print-directory checks tile-check-final top-check TOP_CHECK_STAGE=6_final
 
 clean:
 	rm -rf build/nlc_tile build/nlc_top build/signoff

@@ -9,40 +9,15 @@ if {[info exists ::env(FLOW_THREADS)]} {
 }
 
 set clock_tree_built 1
-open_stage 5_route
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
+open_stage $eco_source
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
-# ----------------------------------------------------------------------------
-# Instance names
-# ----------------------------------------------------------------------------
-# SPEF maps nets and instances through one name table, so a reader takes the
-# nodes of a net for the pins of an instance of the same name, and leaves
-# that net without parasitics. Such instances (the top's clock trunk buffers)
-# get a suffix, and the database is then extracted again, since the routed
-# stage's SPEF names them the old way.
-set block [ord::get_db_block]
-set renamed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$block findNet $name] ne "NULL"} {
-        $inst rename ${name}_cell
-        incr renamed
-    }
-}
-puts "ECO: $renamed instances renamed apart from nets"
-
-if {$renamed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/5_eco_start.spef
-    set start_spef $build_dir/5_eco_start.spef
-} else {
-    set start_spef $build_dir/5_route.spef
-}
-read_spef -corner slow $start_spef
-read_spef -corner fast $start_spef
+# The source stage's extraction, read for each corner
+read_spef -corner slow $build_dir/$eco_source.spef
+read_spef -corner fast $build_dir/$eco_source.spef
 
 set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
@@ -60,6 +35,7 @@ if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]

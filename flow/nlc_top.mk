@@ -42,7 +42,7 @@ TOP_PLACE_INPUTS     := $(TOP_BUILD)/2_floorplan.odb $(TOP_TILE_VIEWS) $(TOP_LIB
 TOP_CTS_INPUTS       := $(TOP_BUILD)/3_place.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) \
                         flow/cts.tcl flow/nlc_top/clock.tcl flow/nlc_top/cts_report.tcl
 TOP_ROUTE_INPUTS     := $(TOP_BUILD)/4_cts.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/route.tcl
-TOP_ECO_INPUTS       := $(TOP_BUILD)/5_route.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/eco.tcl
+TOP_ECO_INPUTS       := $(TOP_BUILD)/5_route.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/names.tcl flow/eco.tcl
 TOP_FINISH_INPUTS    := $(TOP_BUILD)/5_eco.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/finish.tcl
 TOP_GDS_INPUTS       := $(TOP_BUILD)/6_final.def $(TOP_TILE_VIEWS) $(TOP_TILE_GDS) flow/nlc_top/stream_gds.py
 TOP_VIEW_INPUTS      := $(TOP_BUILD)/6_final.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) \
@@ -113,10 +113,12 @@ $(TOP_BUILD)/5_route.odb: $(TOP_HASH)/5_route.sha256
 	@mkdir -p $(TOP_LOG)
 	$(TOP_ROUTE_OPENROAD) -log $(TOP_LOG)/5_route.log flow/route.tcl
 
-# Setup and hold repair on the routed database's extraction
+# Clock trunk buffers renamed apart from their nets, then setup and hold
+# repair on that database's extraction
 $(TOP_BUILD)/5_eco.odb: $(TOP_HASH)/5_eco.sha256
 	@mkdir -p $(TOP_LOG)
-	$(TOP_ROUTE_OPENROAD) -log $(TOP_LOG)/5_eco.log flow/eco.tcl
+	$(TOP_OPENROAD) -log $(TOP_LOG)/5_names.log flow/names.tcl
+	ECO_SOURCE=5_names $(TOP_ROUTE_OPENROAD) -log $(TOP_LOG)/5_eco.log flow/eco.tcl
 
 # Fill, final database, DEF, netlist and SPEF
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_HASH)/6_final.sha256
