@@ -124,7 +124,35 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets routed again"
 
 global_route -end_incremental
-detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
+
+# The router can still stop on a pin that lost its access (DRT-1231). The
+# nets of that pin's cell are then routed again and the route is repeated.
+utl::teeStringBegin
+set route_failed [catch {detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1} route_message]
+set route_log [utl::teeStringEnd]
+if {$route_failed} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {![llength $pins]} {
+        error "ECO detailed route: $route_message"
+    }
+    foreach {match pin_name} $pins {
+        set instance_name [file dirname [string map {\\ ""} $pin_name]]
+        set inst [$block findInst $instance_name]
+        if {$inst eq "NULL"} {
+            error "ECO detailed route: no cell $instance_name for pin $pin_name"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                puts "ECO: [$net getName] routed again for $pin_name"
+            }
+        }
+    }
+    global_route -start_incremental
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
+}
 check_supply
 
 save_stage 5_eco
