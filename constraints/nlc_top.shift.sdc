@@ -72,6 +72,10 @@ set_input_delay  {*}$smp_outside -min 0            $smp_inputs
 set_output_delay {*}$smp_outside -max $port_budget $smp_outputs
 set_output_delay {*}$smp_outside -min 0            $smp_outputs
 
+# The resets are released through their synchronizers in shift as in the
+# functional mode, so their removal check against an unrelated edge is cut.
+set_false_path -hold -from [get_ports {smp_rst_n ring_rst_n}]
+
 # ============================================================================
 # ring_clk ports
 # ============================================================================

@@ -254,3 +254,13 @@ bench figures        samples_per_cycle (workload run), sample_latency_cycles
 ===================  ===========================================================
 
 The tile is tested where it stands, by the top's bench, through tile 0.
+
+10 RTL freeze
+=============
+
+The RTL is frozen at commit 39a2e26, the last change under rtl/, which forms
+the step shift in R4. The runs to GDS at both levels called for no further
+RTL change. The freeze fixes the die outline of nlc_top at 311.202 um wide by
+248.940 um high (1.2501 to 1). Later changes to the frozen design are made as
+ECOs on its routed databases, with the RTL and scripts of the freeze left as
+they are.

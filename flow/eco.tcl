@@ -136,7 +136,7 @@ if {$route_failed} {
         error "ECO detailed route: $route_message"
     }
     foreach {match pin_name} $pins {
-        set instance_name [file dirname [string map {\\ ""} $pin_name]]
+        set instance_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
         set inst [$block findInst $instance_name]
         if {$inst eq "NULL"} {
             error "ECO detailed route: no cell $instance_name for pin $pin_name"

@@ -27,32 +27,47 @@ memory use (18 to 20 GB, against 7 GB for the tile) was not examined.
 Extracted timing
 ================
 
-On the router's extraction, setup held at +3.0 ps and hold fell to -14.4 ps
-with 179.2 ps of total negative slack. The worst hold paths run along the
-scan chain inside the reduction's R1 registers, whose clock arrivals differ
-by 76 ps (217.1 ps at the launching register, 293.6 ps at the capturing
-one)::
+On the router's extraction the flow first read setup +3.0 ps and hold
+-14.4 ps. That reading was wrong for the clock trunk. Each trunk buffer bore
+the name of its output net (``smp_clk_tile_5``, say), and since SPEF maps
+instances and nets through one name table, the nodes of those nets were read
+as pins of the buffers and the nets kept no parasitics::
 
-    Startpoint: u_grad_reduce.grad_r1[1][226]_reg
-    Endpoint: u_grad_reduce.grad_r1[1][228]_reg
-     217.1  217.1   clock network delay (propagated)
-       0.2  284.0 v u_grad_reduce.grad_r1[1][228]_reg/SI (SDFHx1_ASAP7_75t_L)
-     293.6  293.6   clock network delay (propagated)
-             -14.4   slack (VIOLATED)
+    [WARNING STA-1652] build/nlc_top/5_route.spef line 1174714, pin smp_clk_tile_5:24 not found.
 
-These paths are repaired on the routed database by the ECO stage
-(``flow/eco.tcl``).
+A stage of its own (``flow/names.tcl``) now renames the 39 such instances and
+extracts again, in a session apart from the ECO because extraction drops the
+router's patches. An ECO that extracted in its own session lost every net in
+detailed routing and crashed (``checkConnectivity break`` on all nets, then a
+segmentation fault). With the trunk annotated, the routed top reads setup
+-5.6 ps at SS and hold -8.8 ps at FF in the flow, and the worst hold paths run
+along scan chains between registers whose clock arrivals differ by up to
+76 ps.
 
 ECO
 ===
 
-The first ECO put 97 hold buffers and resized cells in, and routed their 194
-nets again. Its detailed route left 852 and then 683 violations (M1 and M2
-spacing at the new cells' neighbours) and stopped in the third iteration on
-two scan-enable pins that had lost their access::
+The ECO stage (``flow/eco.tcl``) repairs setup and hold on that extraction,
+legalizes only the new and resized cells, and routes their nets again. The
+attempts are listed in the following table.
 
-    [ERROR DRT-1231] Pin tile_tap\[132\]_reg/SE does not have access point
-    [ERROR DRT-1231] Pin tile_tap\[429\]_reg/SE does not have access point
+==========================  ===============  ==========================================
+Attempt                     Repair           Detailed route
+==========================  ===============  ==========================================
+1, trunk not annotated      97 cells         852, then 683 violations (M1 and M2
+                                             spacing beside new cells), stopped on
+                                             DRT-1231 at tile_tap[132] and [429] SE
+2, neighbours routed again  97 cells,        3,191, 777, 717, 19, 0 violations; its
+(1.0 um), not annotated     1,668 nets       finished top read setup -2.3 ps, hold
+                                             -2.0 ps once annotated
+3, annotated                60 cells,        1,218, 694, then DRT-1231 at
+                            611 nets         tile_tap[429] SE
+4, annotated, repeat on     60 cells,        repeated with that cell's four nets
+DRT-1231                    611 nets         routed again
+==========================  ===============  ==========================================
 
-The ECO now routes again the signal nets of every cell within 1.0 um of a new
-or moved cell, clock nets excepted (1,282 cells, 1,668 nets).
+The pin ``tile_tap[429]_reg/SE`` lost its access in both annotated attempts
+and in the first, whatever other nets were routed again, so the cause lies in
+that cell's neighbourhood after legalization and was not found. The ECO now
+repeats its detailed route once, with the nets of each cell that the router
+names in DRT-1231 routed again. The ECO does no slew repair.

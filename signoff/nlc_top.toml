@@ -55,8 +55,16 @@ reason = "each reset is released through its own two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_slave.*"]
-reason = "write and refresh requests and acknowledges, and the smp_clk reset seen by the ring side, each through nlc_sync"
+from   = ["u_ring_slave.u_ring_frame.write_request_reg", "u_ring_slave.u_config.write_acknowledge_reg",
+          "u_ring_slave.refresh_request_reg", "u_ring_slave.refresh_acknowledge_reg", "smp_rst_n_sync_reg"]
+reason = "write and refresh requests and acknowledges of the four-phase handshakes, and the smp_clk reset seen by the ring side, each through nlc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_slave.u_config.write_value*", "u_ring_slave.u_config.write_tap*",
+          "u_ring_slave.u_config.write_ctrl_reg", "u_ring_slave.u_config.write_delay_reg",
+          "u_ring_slave.u_config.write_step_reg", "u_ring_slave.snapshot_*"]
+reason = "a write's address and value stay held in the ring domain until its acknowledge returns, and the snapshots stay held in the smp_clk domain until the refresh acknowledge returns; each is taken on its synchronized request or acknowledge"
 
 # ============================================================================
 # Scan
