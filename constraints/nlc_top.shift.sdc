@@ -72,8 +72,10 @@ set_input_delay  {*}$smp_outside -min 0            $smp_inputs
 set_output_delay {*}$smp_outside -max $port_budget $smp_outputs
 set_output_delay {*}$smp_outside -min 0            $smp_outputs
 
-# The resets are released through their synchronizers in shift as in the
-# functional mode, so their removal check against an unrelated edge is cut.
+# The tester holds both resets inactive while it shifts, so their removal
+# check against a shift edge is cut, and their wires are bounded by one shift
+# period.
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports {smp_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {smp_rst_n ring_rst_n}]
 
 # ============================================================================
