@@ -59,13 +59,19 @@ region, not only at the memories. It was not reworked in this run.
 Fixes after the run
 ===================
 
-The shift constraints now cut the removal check of both resets, as the
-functional ones do, with the same reason. The crossing entries were split
+The shift constraints now bound both resets by one shift period and cut
+their removal check, since the tester holds them inactive while it shifts. The crossing entries were split
 into a synchroniser entry for the four handshake signals and the smp_clk
 reset seen by the ring side, and a qualified entry for the held write data
 and snapshots. A run of crossings and timing alone on the same layout
 (``--only crossings,timing``) then passed crossings and removal, and left
-setup, hold and slew as above.
+setup, hold and slew as above::
+
+    PASS  crossings    5 of 5 items passed, 150 s
+    PASS  parasitics   3 of 3 items passed, 222 s
+    OPEN  electrical   9 of 13 items passed, 222 s
+    OPEN  slack        35 of 42 items passed, 222 s
+    PASS  corners      11 of 11 items passed, 222 s
 
 Not run
 =======

@@ -51,7 +51,8 @@ figures:
   (3% per rail over both levels) is missed too;
 - crossings: failed in that run on one unlisted crossing and on data crossings
   listed as synchronisers. The entries were corrected after the run, and a
-  run of crossings and timing alone on the same layout passed crossings.
+  run of crossings and timing alone on the same layout passed crossings and
+  the shift mode's reset removal, and left slack and electrical as above.
 
 The project's own checks on those netlists: the hold-signal report and the
 scan shift of both levels (4 tile chains, 37 top chains, 15,515 scan flops)
