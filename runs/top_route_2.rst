@@ -63,8 +63,24 @@ Attempt                     Repair           Detailed route
 3, annotated                60 cells,        1,218, 694, then DRT-1231 at
                             611 nets         tile_tap[429] SE
 4, annotated, repeat on     60 cells,        repeated with that cell's four nets
-DRT-1231                    611 nets         routed again
+DRT-1231                    611 nets         routed again: 8,173, 1,419, then 695 for
+                                             30 iterations, 694 at the end
 ==========================  ===============  ==========================================
+
+Of the 694 markers left by attempt 4, 673 are M1 and M2 spacing between a
+clock net's pin access and VSS, all over the die, and not one of them moved
+in 30 iterations::
+
+    violation type: Metal Spacing
+        srcs: net:VSS net:clknet_0_u_feed_in.g_tile\[0\].tile_clk
+        bbox = (2.0740, 39.9690) - (2.1110, 39.9960) on Layer M2
+
+Attempt 1 stopped with the same 330 M1 and 343 M2 markers, and attempt 2,
+which routed clean, differed from both in the nets that it routed again. The
+clock nets keep their wires in every attempt, so the markers come from the
+router's treatment of those kept wires in an incremental route, and the
+cause was not found in this run. The ECO's database was not finished and not
+judged.
 
 The pin ``tile_tap[429]_reg/SE`` lost its access in both annotated attempts
 and in the first, whatever other nets were routed again, so the cause lies in

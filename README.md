@@ -60,8 +60,9 @@ pass. Flat timing fails on the same setup and hold misses,
 on 126.5 ps of smp_clk spread at SS (the memories are clocked 80 ps early by
 design and count in it), and on 2,509 top nets with escaped names that sta
 reads without parasitics. The ECO stage that repairs setup and hold on the
-routed top (`flow/eco.tcl`) was still running when these runs were made, and
-its result has not been judged. The top's finishing stage for that run was
+routed top (`flow/eco.tcl`) does not yet route clean: its last attempt left
+694 router markers, 673 of them M1 and M2 spacing between kept clock wires
+and VSS (run top_route_2), so its database was not finished or judged. The top's finishing stage for that run was
 started by hand from the renamed route database, and `make signoff` has not
 yet run from a clean checkout.
 
