@@ -20,3 +20,4 @@ top-cts-2,nlc_top,4,clock tree,22634,10.2,0.0,9.9,,,3731.9,14.9,top_cts_2.rst
 top-route-1,nlc_top,4,global route,,0.6,0.0,9.2,0,,3827.5,15.3,top_route_1.rst
 top-route-2,nlc_top,4,detailed route,,-5.6,,-8.8,0,0,3827.5,15.3,top_route_2.rst
 top-signoff-1,nlc_top,4,sign-off,23230,-5.6,-5.6,-21.4,,0,3569.5,15.4,top_signoff_1.rst
+top-eco-4,nlc_top,4,ECO,,3.8,0.0,6.0,,694,,,top_route_2.rst

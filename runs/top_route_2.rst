@@ -79,8 +79,9 @@ Attempt 1 stopped with the same 330 M1 and 343 M2 markers, and attempt 2,
 which routed clean, differed from both in the nets that it routed again. The
 clock nets keep their wires in every attempt, so the markers come from the
 router's treatment of those kept wires in an incremental route, and the
-cause was not found in this run. The ECO's database was not finished and not
-judged.
+cause was not found in this run. On its own extraction the ECO's database
+reads setup +3.8 ps at SS and hold +6.0 ps at FF in the flow, so the repair
+itself met its margins. The database was not finished and not judged.
 
 The pin ``tile_tap[429]_reg/SE`` lost its access in both annotated attempts
 and in the first, whatever other nets were routed again, so the cause lies in
