@@ -33,7 +33,7 @@ power         197.1 mW (173.4 mW in the tiles and memories)            pass
 ir            VDD 5.83%, VSS 5.60% (at most 2.5% for the top)          open
 slack         setup -5.6 ps at SS, hold -21.4 ps at FF (func)          open
 electrical    36 pins over the 0.32 ns slew limit at SS                open
-crossings     one unlisted crossing, data crossings under synchroniser open
+crossings     one unlisted crossing, data listed as synchronised       open
 ============  =======================================================  ===========
 
 Timing
