@@ -83,6 +83,16 @@ cause was not found in this run. On its own extraction the ECO's database
 reads setup +3.8 ps at SS and hold +6.0 ps at FF in the flow, so the repair
 itself met its margins. The database was not finished and not judged.
 
+A trial outside the flow then took the ECO's database, removed the wires of
+the 230 nets named in its markers (clock nets included) and routed them
+again. The clock and VSS markers were gone after the first iteration, which
+left 608 ordinary markers and then 42, and the router stopped once more on
+a scan-enable pin::
+
+    [INFO DRT-0199]   Number of violations = 608.
+    [INFO DRT-0199]   Number of violations = 42.
+    [ERROR DRT-1231] Pin u_grad_reduce.grad_r1\[1\]\[143\]_reg/SE does not have access point
+
 The pin ``tile_tap[429]_reg/SE`` lost its access in both annotated attempts
 and in the first, whatever other nets were routed again, so the cause lies in
 that cell's neighbourhood after legalization and was not found. The ECO now
