@@ -10,20 +10,41 @@ if {[info exists ::env(FLOW_THREADS)]} {
 
 set clock_tree_built 1
 set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
-open_stage $eco_source
+# The source stage's extraction is read for each corner ahead of the SDC,
+# so that the port budgets' reference register (the one nearest the mean
+# clock arrival) is chosen on extracted delays, as sign-off chooses it.
+# Chosen on estimates, it sat 13 ps late at FF on the routed top and hid
+# input hold misses of that size.
+read_platform_liberty $vt_flavours
+if {[info exists macro_liberty]} {
+    dict for {corner files} $macro_liberty {
+        foreach file $files {
+            read_liberty -corner $corner $file
+        }
+    }
+}
+read_db $build_dir/$eco_source.odb
+set_dont_use $platform_dont_use
+read_spef -corner slow $build_dir/$eco_source.spef
+read_spef -corner fast $build_dir/$eco_source.spef
+read_flow_sdc
+set_flow_rc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
-# The source stage's extraction, read for each corner
-read_spef -corner slow $build_dir/$eco_source.spef
-read_spef -corner fast $build_dir/$eco_source.spef
+# Pins over their slew or capacitance limit, at any corner
+proc count_electrical {} {
+    return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
 
 set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
-puts [format "ECO start: setup %.1f ps at SS, hold %.1f ps at FF" $setup_slack $hold_slack]
+lassign [count_electrical] slew_pins capacitance_pins
+puts [format "ECO start: setup %.1f ps at SS, hold %.1f ps at FF, %d pins over slew, %d over capacitance" \
+    $setup_slack $hold_slack $slew_pins $capacitance_pins]
 
-if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
+if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $slew_pins == 0 && $capacitance_pins == 0} {
     puts "ECO: nothing to repair"
     save_stage 5_eco
     write_report 5_eco {
@@ -42,8 +63,21 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+set slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
+if {$slew_pins || $capacitance_pins} {
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+}
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Timing repair can leave a resized driver over its slew limit again
+lassign [count_electrical] slew_pins capacitance_pins
+if {$slew_pins || $capacitance_pins} {
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+}
+lassign [count_electrical] slew_pins capacitance_pins
+puts [format "ECO repair: setup %.1f ps at SS, hold %.1f ps at FF, %d pins over slew, %d over capacitance" \
+    [worst_slack -max] [worst_slack -min] $slew_pins $capacitance_pins]
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -124,6 +158,23 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets routed again"
 
 global_route -end_incremental
+
+# Where a block sets eco_reroute to all, every signal and clock wire is
+# destroyed and the detailed route is run again in full on the global
+# routes, the ECO's new ones and the rest as they were. On the top, routing
+# the touched nets alone stalled: kept clock wires left hundreds of spacing
+# markers against the rails, and cells beside the ECO's lost pin access.
+if {[info exists eco_reroute] && $eco_reroute eq "all"} {
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "ECO: all $destroyed routed nets routed again on their global routes"
+}
 
 # The router can still stop on a pin that lost its access (DRT-1231). The
 # nets of that pin's cell are then routed again and the route is repeated.

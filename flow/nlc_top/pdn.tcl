@@ -89,21 +89,23 @@ for {set x $bump_x0} {$x < $die_x2} {set x [expr {$x + $bump_rail_offset}]} {
 # ----------------------------------------------------------------------------
 # Rails on M1 and M2, M5 straps over the top's own cells, M6 and M7 across
 # the whole die, M8 and M9 mesh under the bumps. M9 straps alternate VDD
-# and VSS every 12.5 um, each 6.25 um beside a bump of its rail.
-set mesh_width   1.6
-set mesh_pitch   [expr {$bump_rail_offset}]
-set mesh_offset  [expr {fmod($bump_x0 - $bump_rail_offset / 4.0 - $mesh_width / 2.0 + $bump_pitch, $mesh_pitch)}]
+# and VSS at half the mesh pitch, each a quarter pitch beside a bump of its
+# rail, since the two rails' bump arrays are offset by a whole number of
+# mesh pitches.
+# Stripe offsets count from the core's lower left corner.
+set core_x1      [expr {double([[$pdn_block getCoreArea] xMin]) / $pdn_dbu}]
+set mesh_pitch   $pdn_mesh_pitch
+set mesh_offset  [expr {fmod($bump_x0 - $mesh_pitch / 4.0 - $pdn_mesh_width / 2.0 - $core_x1 + $bump_pitch, $mesh_pitch)}]
+set mesh_spacing [expr {$mesh_pitch / 2.0 - $pdn_mesh_width}]
 
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2.0 - $mesh_width}] \
-    -pitch $mesh_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2.0 - $mesh_width}] \
-    -pitch $mesh_pitch -offset $mesh_offset
+foreach {layer width spacing pitch offset} $pdn_core_straps {
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+add_pdn_stripe -grid core -layer M8 -width $pdn_mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $pdn_mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 
 # Via arrays above M6 are spread out to keep the cut spacing of V6 to V8.
 add_pdn_connect -grid core -layers {M1 M2}
@@ -117,14 +119,23 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro grids
 # ----------------------------------------------------------------------------
 # The tile's power pins are its M5 straps, joined from the M6 straps above.
+# The halo is kept under the rows' own halo, so that the core's M5 straps
+# still reach the last rail before a macro's edge. With the rows' halo of
+# 1 um they stopped one rail short, and that rail fed the channel's edge row
+# from the channel's ends only.
 define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE \
-    -halo [lrepeat 4 $macro_halo]
+    -halo [lrepeat 4 $pdn_macro_halo]
 add_pdn_connect -grid tiles -layers {M5 M6}
 
-# The memory's pins are M4 bars across its width, joined from the M5 straps.
+# The memory's pins are M4 bars across its width. Its own M5 straps join
+# them to the M6 straps above.
 define_pdn_grid -name memories -macro -cells $memory_master -voltage_domains CORE \
-    -halo [lrepeat 4 $macro_halo]
+    -halo [lrepeat 4 $pdn_macro_halo]
+foreach {layer width spacing pitch offset} $pdn_memory_straps {
+    add_pdn_stripe -grid memories -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
@@ -150,7 +161,8 @@ foreach site $bump_sites {
             if {[$wire getTechLayer] ne $m9} continue
             if {[$wire xMax] < $pad_x1 || [$wire xMin] > $pad_x2} continue
             set pin [odb::dbBPin_create $bterm]
-            odb::dbBox_create $pin $m9 [$wire xMin] $pad_y1 [$wire xMax] $pad_y2
+            odb::dbBox_create $pin $m9 [expr {max([$wire xMin], $pad_x1)}] $pad_y1 \
+                [expr {min([$wire xMax], $pad_x2)}] $pad_y2
             $pin setPlacementStatus FIRM
         }
     }

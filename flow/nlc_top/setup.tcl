@@ -7,6 +7,10 @@
 # ----------------------------------------------------------------------------
 set design         nlc_top
 set build_dir      build/nlc_top
+# A trial run can take its databases from a folder of its own
+if {[info exists ::env(FLOW_BUILD_DIR)]} {
+    set build_dir  $::env(FLOW_BUILD_DIR)
+}
 set sdc_func       constraints/nlc_top.func.sdc
 set sdc_views      constraints/nlc_top.views.sdc
 set clock_port     smp_clk
@@ -104,6 +108,19 @@ set bump_pitch         50.0
 set bump_rail_offset   25.0
 set bump_pad           16.0
 
+# Straps below the M8 and M9 mesh, as {layer width spacing pitch offset};
+# each pitch holds a VDD and a VSS strap.
+set pdn_core_straps {
+    M5 0.12  0.072 5.4  0.3
+    M6 0.288 0.096 5.4  0.513
+    M7 0.544 4.856 10.8 1.0
+}
+set pdn_mesh_width     2.0
+set pdn_mesh_pitch     12.5
+set pdn_macro_halo     0.5
+# Straps of the memories' own grid over each memory, joined to its M4 bars
+set pdn_memory_straps  {M5 0.12 0.072 1.08 0.3}
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -158,12 +175,15 @@ set route_adjustment   0.25
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
-# Nets of cells within the reach of a new or moved cell are routed again,
-# since an ECO route on the top stopped on pins that lost their access.
-# Setup keeps 3 ps in hand for the new routes of about 1,700 nets.
+# Setup keeps 3 ps in hand and slew 10% of its limit, for the new routes.
+# Every wire is routed again on its global route (eco_reroute all). An
+# incremental route of the touched nets and their neighbours (the reach)
+# stalled on the top at 694 markers.
 set eco_setup_margin   3
 set eco_hold_margin    6
 set eco_neighbour_reach 1.0
+set eco_slew_margin    10
+set eco_reroute        all
 
 # ----------------------------------------------------------------------------
 # Finish
