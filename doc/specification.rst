@@ -113,6 +113,14 @@ derates early and late on cells and nets, and 10% on the memories, which have
 only a typical view. Setup is closed at SS (0.63 V, 100 C) and hold at FF, and
 both are checked at every corner. Power is taken at TT.
 
+The top's registers are clocked late by the tile's insertion delay, so that
+every smp_clk register of both levels sees one clock edge within the 100 ps
+skew target. The memories differ from the plan here. They are clocked 80 ps
+ahead of the registers around them, so that their 50 ps input hold comes from
+the clock and not from about 2,400 hold buffers, and the paths into them keep
+over 120 ps of setup at SS. The flat skew check therefore measures the
+registers alone and reports the memories' lead apart.
+
 The two clocks meet only in nlc_ring_slave. Every crossing is a two-flop
 synchronizer (nlc_sync) on a request, an acknowledge or the smp_clk reset, or
 data held stable in a register while its request or acknowledge is high. The
@@ -161,8 +169,9 @@ The eight memories stand upright in two groups of four in the southern half
 of the top region, below the keep-out, one group on each side of the ring and
 clock pins. In each group the memories stand as two pairs, and the two
 memories of a pair face each other across a pin channel of about 10 um. Each
-memory input needs about 50 ps of hold at every corner, so the top's area
-allows for about 3,200 hold buffers beside its logic.
+memory input needs about 50 ps of hold at every corner, which the memories'
+early clock provides (section 4). The top's area still allows for about 3,200
+hold buffers beside its logic.
 
 6.2 Sizes
 ---------

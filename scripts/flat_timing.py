@@ -16,7 +16,7 @@ SCRIPTS = {
 }
 SDC = "constraints/nlc_top.{mode}.sdc"
 FLAVOUR = re.compile(r"_ASAP7_75t_(SL|L|R)\b")
-ITEM = re.compile(r"^(PASS|FAIL)  ")
+ITEM = re.compile(r"^(PASS|FAIL|INFO)  ")
 
 
 def flavours_used(paths):

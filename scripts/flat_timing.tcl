@@ -30,10 +30,13 @@ set tiles [get_cells -filter "ref_name == nlc_tile" *]
 if {[llength $tiles] != 8} {
     error "nlc_top holds [llength $tiles] nlc_tile instances, expected 8"
 }
+# The top's SPEF is read first. Read after the tiles', its nets that end on
+# tile pins were left without parasitics (2,509 of them), since sta joins a
+# tile's port nets to the top's nets only in this order.
+read_spef $::env(FLAT_TOP_SPEF)
 foreach tile $tiles {
     read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
 }
-read_spef $::env(FLAT_TOP_SPEF)
 
 # A driver is left unannotated when its instance path and the SPEF disagree.
 # Only those with a load count, since the tree's dummy loads drive nothing.
@@ -101,16 +104,27 @@ foreach {check side} {setup max hold min} {
 # Clock skew over the registers of both levels
 # ============================================================================
 # Each register's latency is taken midway between its early and late
-# arrival, so the derates widen no register's spread.
+# arrival, so the derates widen no register's spread. The memories are
+# clocked ahead of the registers by design, so their clock pins are
+# reported apart against that lead and left out of the skew.
+set memory_cell  fakeregfile_128x64
+set memory_lead  80.0
 if {$mode eq "func"} {
     set smp_clk [get_clocks smp_clk]
     set latencies {}
+    set memory_latencies {}
     foreach pin [all_registers -clock smp_clk -edge_triggered -clock_pins] {
-        set edge [expr {[regexp {^(DFFL|SDFL)} [get_property [$pin instance] ref_name]] ? "fall" : "rise"}]
+        set cell [get_property [$pin instance] ref_name]
+        set edge [expr {[regexp {^(DFFL|SDFL)} $cell] ? "fall" : "rise"}]
         set early [get_property $pin arrival_min_$edge]
         set late  [get_property $pin arrival_max_$edge]
         set edge_time [expr {$edge eq "rise" ? 0.0 : [get_property $smp_clk period] / 2}]
-        lappend latencies [list [expr {($early + $late) / 2 - $edge_time}] [get_full_name $pin]]
+        set latency [list [expr {($early + $late) / 2 - $edge_time}] [get_full_name $pin]]
+        if {$cell eq $memory_cell} {
+            lappend memory_latencies $latency
+        } else {
+            lappend latencies $latency
+        }
     }
     if {[llength $latencies] < 2} {
         puts "FAIL  skew  smp_clk $corner  only [llength $latencies] smp_clk registers were found"
@@ -122,6 +136,17 @@ if {$mode eq "func"} {
         set verdict [expr {$skew > $skew_limit ? "FAIL" : "PASS"}]
         puts [format "%s  skew  smp_clk %-4s  %6.1f ps (at most %.0f) over %d registers, %.1f ps at %s to %.1f ps at %s" \
             $verdict $corner $skew $skew_limit [llength $latencies] $earliest $earliest_pin $latest $latest_pin]
+        set mean 0.0
+        foreach latency $latencies {
+            set mean [expr {$mean + [lindex $latency 0]}]
+        }
+        set mean [expr {$mean / [llength $latencies]}]
+        if {[llength $memory_latencies]} {
+            set memory_latencies [lsort -real -index 0 $memory_latencies]
+            puts [format "INFO  memories smp_clk %-4s  %d clock pins %.1f to %.1f ps ahead of the registers' mean (%.0f by design)" \
+                $corner [llength $memory_latencies] [expr {$mean - [lindex $memory_latencies end 0]}] \
+                [expr {$mean - [lindex $memory_latencies 0 0]}] $memory_lead]
+        }
     }
 }
 

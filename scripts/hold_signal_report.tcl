@@ -26,10 +26,13 @@ set tiles [get_cells -filter "ref_name == nlc_tile" *]
 if {[llength $tiles] != 8} {
     error "nlc_top holds [llength $tiles] nlc_tile instances, expected 8"
 }
+# The top's SPEF is read first. Read after the tiles', its nets that end on
+# tile pins were left without parasitics (2,509 of them), since sta joins a
+# tile's port nets to the top's nets only in this order.
+read_spef $::env(FLAT_TOP_SPEF)
 foreach tile $tiles {
     read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
 }
-read_spef $::env(FLAT_TOP_SPEF)
 
 set ::clock_tree_built 1
 source $::env(FLAT_SDC)
