@@ -98,7 +98,8 @@ In shift mode every scan port is budgeted at 40% of the 10 ns period.
 The keep-out for the chip's process and thermal monitor is 22 by 22 um,
 centred 40% from the west edge and 30% from the south edge. It holds no cells
 and blocks M1 to M5, so the monitor and its wiring may use it on those
-layers. The block's power pins are its M9 mesh.
+layers. The block's power pins are its M9 mesh, straps 2 um wide running
+south to north, with VDD and VSS alternating every 6.25 um.
 
 The block requires a bump array of 50 um pitch on each rail, with the VDD and
 VSS arrays offset by 25 um and aligned so that a bump of each rail lies over

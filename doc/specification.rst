@@ -217,6 +217,29 @@ estimate, since the memory has only an abstract view), so each group draws
 about 12 mW. The static IR limit of 3% per rail is shared out as 2.5% for the
 top and 0.5% for the tile.
 
+The top's grid is listed in the following table. Every pitch holds one VDD
+and one VSS strap.
+
+=====  ===========================  ==========  ==========
+Layer  Straps                       Width (um)  Pitch (um)
+=====  ===========================  ==========  ==========
+M1     cell rails                   0.018       0.54
+M2     cell rails                   0.018       0.54
+M5     over the top's cells         0.12        5.4
+M5     over each memory             0.12        1.08
+M6     whole die                    0.288       5.4
+M7     whole die                    0.544       10.8
+M8     whole die                    2.0         12.5
+M9     whole die, under the bumps   2.0         12.5
+=====  ===========================  ==========  ==========
+
+The tiles' M5 straps are their power pins, joined from the M6 straps, and
+each memory's M4 bars are joined by its own M5 straps. The macro grids keep a
+halo of 0.5 um, inside the rows' halo of 1 um, so that the core's M5 straps
+reach the last rail before a tile or memory edge. A 16 um bump pad spans at
+least one whole M9 strap of its rail wherever the array stands, since each
+rail's straps repeat every 12.5 um.
+
 LVT is the base flavour. SLVT is used on critical paths only, at most 28% of
 the cells over the whole design, and RVT may recover leakage.
 

@@ -88,11 +88,9 @@ for {set x $bump_x0} {$x < $die_x2} {set x [expr {$x + $bump_rail_offset}]} {
 # Core grid
 # ----------------------------------------------------------------------------
 # Rails on M1 and M2, M5 straps over the top's own cells, M6 and M7 across
-# the whole die, M8 and M9 mesh under the bumps. M9 straps alternate VDD
-# and VSS at half the mesh pitch, each a quarter pitch beside a bump of its
-# rail, since the two rails' bump arrays are offset by a whole number of
-# mesh pitches.
-# Stripe offsets count from the core's lower left corner.
+# the whole die, M8 and M9 mesh under the bumps. Each rail's M9 straps
+# repeat every 12.5 um, so a 16 um bump pad spans at least one whole strap
+# of its rail wherever the array stands.
 set core_x1      [expr {double([[$pdn_block getCoreArea] xMin]) / $pdn_dbu}]
 set mesh_pitch   $pdn_mesh_pitch
 set mesh_offset  [expr {fmod($bump_x0 - $mesh_pitch / 4.0 - $pdn_mesh_width / 2.0 - $core_x1 + $bump_pitch, $mesh_pitch)}]
