@@ -21,3 +21,6 @@ top-route-1,nlc_top,4,global route,,0.6,0.0,9.2,0,,3827.5,15.3,top_route_1.rst
 top-route-2,nlc_top,4,detailed route,,-5.6,,-8.8,0,0,3827.5,15.3,top_route_2.rst
 top-signoff-1,nlc_top,4,sign-off,23230,-5.6,-5.6,-21.4,,0,3569.5,15.4,top_signoff_1.rst
 top-eco-4,nlc_top,4,ECO,,3.8,0.0,6.0,,694,,,top_route_2.rst
+top-eco-5,nlc_top,4,ECO,,0.3,0.0,4.7,,0,3840.1,15.4,top_route_3.rst
+top-route-3,nlc_top,4,detailed route,,5.5,0.0,-26.6,0,0,3799.9,15.2,top_route_3.rst
+top-eco-6,nlc_top,4,ECO,,7.1,0.0,3.7,,0,3821.7,15.3,top_route_3.rst
