@@ -38,13 +38,33 @@ proc count_electrical {} {
     return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# Register clock pins over eco_clock_slew, by net. Sign-off bounds the slew
+# at register clock pins, which repair_design leaves alone. Macros are left
+# out, since their clock pins are balanced as trunk ends.
+proc clock_pins_over {} {
+    set over [dict create]
+    if {![info exists ::eco_clock_slew]} {
+        return $over
+    }
+    foreach pin [all_registers -clock_pins] {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > $::eco_clock_slew} {
+            dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+    }
+    return $over
+}
+
 set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
 lassign [count_electrical] slew_pins capacitance_pins
-puts [format "ECO start: setup %.1f ps at SS, hold %.1f ps at FF, %d pins over slew, %d over capacitance" \
-    $setup_slack $hold_slack $slew_pins $capacitance_pins]
+set clock_nets_over [dict size [clock_pins_over]]
+puts [format "ECO start: setup %.1f ps at SS, hold %.1f ps at FF, %d pins over slew, %d over capacitance, %d clock nets over" \
+    $setup_slack $hold_slack $slew_pins $capacitance_pins $clock_nets_over]
 
-if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $slew_pins == 0 && $capacitance_pins == 0} {
+if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $slew_pins == 0 && $capacitance_pins == 0 \
+        && $clock_nets_over == 0} {
     puts "ECO: nothing to repair"
     save_stage 5_eco
     write_report 5_eco {
@@ -67,6 +87,24 @@ set slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
 if {$slew_pins || $capacitance_pins} {
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 }
+# A register whose clock pin is over eco_clock_slew gets a buffer beside it,
+# one for the over pins of each clock net.
+set buffer_index 0
+dict for {net_name pins} [clock_pins_over] {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+        set x [expr {$x + double($pin_x) / [$block getDbUnitsPerMicron] / [llength $pins]}]
+        set y [expr {$y + double($pin_y) / [$block getDbUnitsPerMicron] / [llength $pins]}]
+    }
+    insert_buffer -buffer_cell $eco_clock_buffer -net [get_nets $net_name] -load_pins $pins \
+        -location [list $x $y] -buffer_name eco_clock_buffer_$buffer_index -net_name eco_clock_net_$buffer_index
+    puts [format "ECO: clock net %s, %d pins over %.0f ps, buffer at %.1f %.1f" \
+        $net_name [llength $pins] $eco_clock_slew $x $y]
+    incr buffer_index
+}
+
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
 
@@ -76,8 +114,8 @@ if {$slew_pins || $capacitance_pins} {
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 }
 lassign [count_electrical] slew_pins capacitance_pins
-puts [format "ECO repair: setup %.1f ps at SS, hold %.1f ps at FF, %d pins over slew, %d over capacitance" \
-    [worst_slack -max] [worst_slack -min] $slew_pins $capacitance_pins]
+puts [format "ECO repair: setup %.1f ps at SS, hold %.1f ps at FF, %d pins over slew, %d over capacitance, %d clock nets over" \
+    [worst_slack -max] [worst_slack -min] $slew_pins $capacitance_pins [dict size [clock_pins_over]]]
 
 set changed {}
 foreach inst [$block getInsts] {

@@ -185,6 +185,11 @@ set eco_neighbour_reach 1.0
 set eco_slew_margin    10
 set eco_reroute        all
 
+# Sign-off bounds register clock pins at 60 ps of slew at TT. Those slews are
+# mostly wire, and read within 5 ps of TT's at SS.
+set eco_clock_slew     55
+set eco_clock_buffer   BUFx12_ASAP7_75t_L
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
