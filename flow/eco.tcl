@@ -10,6 +10,7 @@ if {[info exists ::env(FLOW_THREADS)]} {
 
 set clock_tree_built 1
 set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
+set eco_target [expr {[info exists ::env(ECO_TARGET)] ? $::env(ECO_TARGET) : "5_eco"}]
 # The source stage's extraction is read for each corner ahead of the SDC,
 # so that the port budgets' reference register (the one nearest the mean
 # clock arrival) is chosen on extracted delays, as sign-off chooses it.
@@ -66,8 +67,8 @@ puts [format "ECO start: setup %.1f ps at SS, hold %.1f ps at FF, %d pins over s
 if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $slew_pins == 0 && $capacitance_pins == 0 \
         && $clock_nets_over == 0} {
     puts "ECO: nothing to repair"
-    save_stage 5_eco
-    write_report 5_eco {
+    save_stage $eco_target
+    write_report $eco_target {
         report_stage_timing
     }
     exit
@@ -217,7 +218,7 @@ if {[info exists eco_reroute] && $eco_reroute eq "all"} {
 # The router can still stop on a pin that lost its access (DRT-1231). The
 # nets of that pin's cell are then routed again and the route is repeated.
 utl::teeStringBegin
-set route_failed [catch {detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1} route_message]
+set route_failed [catch {detailed_route -output_drc $report_dir/${eco_target}_drc.rpt -verbose 1} route_message]
 set route_log [utl::teeStringEnd]
 if {$route_failed} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
@@ -240,21 +241,21 @@ if {$route_failed} {
     }
     global_route -start_incremental
     global_route -end_incremental
-    detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $report_dir/${eco_target}_drc.rpt -verbose 1
 }
 check_supply
 
-save_stage 5_eco
+save_stage $eco_target
 
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_eco.spef
-read_spef -corner slow $build_dir/5_eco.spef
-read_spef -corner fast $build_dir/5_eco.spef
-write_report 5_eco {
+write_spef $build_dir/$eco_target.spef
+read_spef -corner slow $build_dir/$eco_target.spef
+read_spef -corner fast $build_dir/$eco_target.spef
+write_report $eco_target {
     report_clock_skew
     report_stage_timing
     report_vt_mix
