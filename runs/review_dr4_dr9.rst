@@ -49,7 +49,26 @@ Stage                        Hold buffers
 clock tree (top_cts_2)       2,371
 global route (top_route_1)   2,703
 final netlist, before ECO    2,703
+after ECO, top_signoff_3     3,015
 ===========================  ==============
 
-The ECO adds about 60 more cells for setup and hold and is not yet counted
-here.
+The last row counts route 3 after both ECO rounds (``top_route_3.rst``), which
+stays under the allowance.
+
+Second reading of DR-4
+======================
+
+After the grid rework of ``top_route_3.rst`` the top's drop was read again
+in runs top_signoff_2 and top_signoff_3, as listed in the following table.
+
+=======  ==========  =============  =============  ================
+Rail     nlc_tile    top_signoff_2  top_signoff_3  Limit
+=======  ==========  =============  =============  ================
+VDD      0.234%      2.952%         2.952%         0.5%, 2.5%, 3%
+VSS      0.210%      2.505%         2.505%         0.5%, 2.5%, 3%
+=======  ==========  =============  =============  ================
+
+The worst points are now the memories, which sign-off counts at 8.85 mW
+each (the model's 5.85 mW and the 3 mW that the limits' ``power.macro_mw``
+adds), where the plan counts 3 mW. The channels' edge rows, among the worst
+in run top_signoff_1, no longer are.

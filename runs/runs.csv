@@ -24,3 +24,7 @@ top-eco-4,nlc_top,4,ECO,,3.8,0.0,6.0,,694,,,top_route_2.rst
 top-eco-5,nlc_top,4,ECO,,0.3,0.0,4.7,,0,3840.1,15.4,top_route_3.rst
 top-route-3,nlc_top,4,detailed route,,5.5,0.0,-26.6,0,0,3799.9,15.2,top_route_3.rst
 top-eco-6,nlc_top,4,ECO,,7.1,0.0,3.7,,0,3821.7,15.3,top_route_3.rst
+top-eco-7,nlc_top,4,ECO,,5.4,0.0,-30.9,,0,,,top_route_3.rst
+top-eco-8,nlc_top,4,ECO,,5.2,0.0,5.3,,0,,,top_route_3.rst
+top-signoff-2,nlc_top,4,sign-off,,7.1,0.0,5.2,,0,3563.7,,top_signoff_2.rst
+top-signoff-3,nlc_top,4,sign-off,,5.2,0.0,5.1,,0,3564.5,,top_signoff_2.rst

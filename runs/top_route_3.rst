@@ -116,3 +116,29 @@ flow reads setup +7.1 ps at SS and hold +3.7 ps at FF, with no pin over the
 slew or capacitance limit. A clean clone running ``make signoff`` at the same
 time reached the same ECO (302 cells, 23,205 nets), as the fixed thread
 counts should give.
+
+Clock pin slew and the second round
+===================================
+
+Sign-off run 2 (``top_signoff_2.rst``) failed one register clock pin on
+slew, so the ECO now buffers register clock pins over 55 ps. Run again, its
+first round found that one pin and put a BUFx12 beside it::
+
+    ECO start: setup 6.6 ps at SS, hold -38.3 ps at FF, 38 pins over slew, 0 over capacitance, 1 clock nets over
+    ECO: clock net clknet_1_0__leaf_u_delay_buffer.error_clk_g_tile6_u_tile_S, 1 pins over 55 ps, buffer at 199.8 177.0
+    ECO repair: setup 6.6 ps at SS, hold 6.0 ps at FF, 0 pins over slew, 0 over capacitance, 0 clock nets over
+
+Routed and extracted, that register's clock arrived at 362.6 ps at FF,
+against 247.0 ps at the port budgets' reference register, later than hold
+repair had reckoned on the estimate of the new nets, and its input from
+err_data[61] missed hold by 30.9 ps. A second round (``5_eco2``, the same script on the first round's
+extraction) repaired it::
+
+    ECO start: setup 5.4 ps at SS, hold -29.2 ps at FF, 0 pins over slew, 0 over capacitance, 0 clock nets over
+    ECO repair: setup 5.4 ps at SS, hold 6.3 ps at FF, 0 pins over slew, 0 over capacitance, 0 clock nets over
+    ECO: 9 cells added or resized
+
+Routing only its 109 touched nets, that round stood at 684 markers after the
+first pass and was stopped 15 minutes into the next. Routing every wire
+again ended clean (7,372, 699, 390, 12, 1, 1, 0 markers), and the flow then
+read setup +5.2 ps at SS and hold +5.3 ps at FF with no pin over a limit.

@@ -7,7 +7,7 @@ adapts the taps by LMS from the error that the downstream equalizer returns.
 It is hardened in ASAP7 as one tile (nlc_tile), placed eight times, and a top
 level (nlc_top) with eight delay-buffer memories and the slice's own logic.
 
-![nlc_top routed, M4 to M7 (run top_signoff_1)](runs/top_final_1.png)
+![nlc_top routed, M4 to M7 (run top_signoff_3)](runs/top_final_2.png)
 
 ## Targets and results
 
@@ -18,53 +18,67 @@ runs/runs.csv).
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Clock | smp_clk 941 ps, setup at SS, hold at FF | tile: setup +25.5 ps, hold +6.3 ps, signed off | tile_signoff_1 |
-| | | top: setup -5.6 ps at SS, hold -21.4 ps at FF (routed, before its ECO) | top_signoff_1 |
+| | | top: setup +5.2 ps at SS, hold +5.1 ps at FF (after its ECO) | top_signoff_3 |
 | Throughput | at least 32 samples per cycle | 32 | bench run workload |
 | Sample latency | at most 13 cycles, port to port | 10 | bench run workload |
 | Tap update | all 32 outputs change on the same word | shown for six tap writes | bench run tap_update |
 | Tile size | about 29,000 cells, depth 2 to 4 | 22,120 at synthesis, depth 4 | tile_synth_first |
-| Top size | about 12,000 cells of its own | 15,688 at synthesis; 184,419 cells over all levels | top_signoff_1 |
-| Outline | rectangle 1.25:1, fixed at RTL freeze | 311.202 x 248.940 um (1.2501), frozen | top_signoff_1 |
+| Top size | about 12,000 cells of its own | 15,688 at synthesis; 209,828 cells over all levels | top_signoff_3 |
+| Outline | rectangle 1.25:1, fixed at RTL freeze | 311.202 x 248.940 um (1.2501), frozen | top_signoff_3 |
 | Tile utilization | 58% | 56.5% after routing | tile_signoff_1 |
 | Channels | at most 12 um | 11.988 um | top_place_2 |
 | Keep-out | 22 x 22 um at 40% / 30%, M1 to M5 | placed, blocked, 18.2 um from the nearest tile | top_place_2 |
-| Skew | at most 100 ps flat | 126.5 ps at SS, 95.6 ps at FF, flat over both levels counting the memories' clock pins (missed); tile alone 24.5 ps | top_signoff_1 (flat timing), tile_signoff_1 |
-| IR drop | 3% per rail, 0.5% tile, 2.5% top | tile 0.23%; top 5.83% VDD, 5.60% VSS (missed) | tile_signoff_1, top_signoff_1 |
-| Vt mix | SLVT at most 28% of cells | 0.35% of 209,574 cells over both levels | top_signoff_1 (Vt mix check) |
-| Port budgets | 425 / 375 / 515 ps, ring 2.0 ns | timing and sdc checks of both whole runs | tile_signoff_1, top_signoff_1 |
-| Hold signal | worst slack for each tile reported | setup at least 404.0 ps, hold at least 65.4 ps | top_signoff_1 (hold-signal report) |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 27 of 30, 20 of 20 | top_signoff_1 |
+| Skew | at most 100 ps flat | 113.2 ps at SS (missed, one late port register, see Status), 96.5 ps at FF, over 15,320 registers of both levels; the memories are clocked ahead by design and reported apart; tile alone 24.5 ps | top_signoff_3 (flat timing), tile_signoff_1 |
+| IR drop | 3% per rail, 0.5% tile, 2.5% top, each SRAM at 3 mW | tile 0.23%; top 2.95% VDD, 2.50% VSS, with each memory counted at 8.85 mW (open, see Status) | tile_signoff_1, top_signoff_3 |
+| Vt mix | SLVT at most 28% of cells | 0.36% of 209,828 cells over both levels | top_signoff_3 (Vt mix check) |
+| Port budgets | 425 / 375 / 515 ps, ring 2.0 ns | timing and sdc checks of both whole runs | tile_signoff_1, top_signoff_3 |
+| Hold signal | worst slack for each tile reported | setup at least 404.1 ps at SS, hold at least 65.4 ps at FF, every tile | top_signoff_3 (hold-signal report) |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 27 of 30, 20 of 20 | top_signoff_3 |
 
 ## Status
 
 The design is not signed off. nlc_tile passed a whole `signoff run`
-(SIGNOFF PASS, run tile_signoff_1). nlc_top is routed to GDS, and its first
-whole run (top_signoff_1, on the routed top before its ECO) passed routing,
-drc, lvs, grid, power, equivalence, gate-level simulation and the levels
-check, and failed on four groups, which stand in signoff/pending with their
-figures:
+(SIGNOFF PASS, run tile_signoff_1, and again from a clean checkout).
+nlc_top's whole run top_signoff_3, on the routed top after both ECO rounds,
+ended FAIL on clocks with ir open, and passed the other 27 groups, among
+them slack (setup +5.2 ps at SS, hold +5.1 ps at FF), electrical, routing,
+drc, lvs, grid and power. Both misses stand in signoff/pending.
 
-- slack: setup -5.6 ps at SS on one endpoint, hold -21.4 ps at FF on 41
-  endpoints from the in_data ports to the P0 registers;
-- electrical: 36 pins over the 0.32 ns slew limit at SS;
-- ir: 5.83% on VDD and 5.60% on VSS against the top's 2.5%, so the IR split
-  (3% per rail over both levels) is missed too;
-- crossings: failed in that run on one unlisted crossing and on data crossings
-  listed as synchronisers. The entries were corrected after the run, and a
-  run of crossings and timing alone on the same layout passed crossings and
-  the shift mode's reset removal, and left slack and electrical as above.
+- clocks: one port register, u_delay_buffer.error_e0[61]_reg, is clocked
+  94.8 ps after the port registers' mean at SS, against 47 ps. Its leaf
+  buffer stands 89 um away across tile 6. In run top_signoff_2 that pin's
+  clock slew was 90.6 ps at TT against 60 ps, and the ECO's clock-pin buffer
+  that cured it made the clock late. The fix belongs in the clock tree. The
+  same register sets the flat register skew of 113.2 ps at SS, against
+  71.1 ps in run top_signoff_2.
+- ir: 2.95% on VDD and 2.50% on VSS against 2.5%. The worst points are the
+  memories, which sign-off counts at 8.85 mW each, because the limits'
+  `power.macro_mw` adds its 3 mW to the memory model's own 5.85 mW, while
+  the requirement counts each memory at 3 mW. The limit misstates the
+  requirement here. The IR split check (3% per rail over both levels)
+  misses on VDD for the same cause (3.19%; VSS 2.72%). The grid was
+  reworked (runs/top_route_3.rst), and the channels' edge rows, which had
+  5% of drop in run top_signoff_1, are no longer among the worst points.
 
-The project's own checks on those netlists: the hold-signal report and the
-scan shift of both levels (4 tile chains, 37 top chains, 15,515 scan flops)
-pass. Flat timing fails on the same setup and hold misses,
-on 126.5 ps of smp_clk spread at SS (the memories are clocked 80 ps early by
-design and count in it), and on 2,509 top nets with escaped names that sta
-reads without parasitics. The ECO stage that repairs setup and hold on the
-routed top (`flow/eco.tcl`) does not yet route clean: its last attempt left
-694 router markers, 673 of them M1 and M2 spacing between kept clock wires
-and VSS (run top_route_2), so its database was not finished or judged. The top's finishing stage for that run was
-started by hand from the renamed route database, and `make signoff` has not
-yet run from a clean checkout.
+The project's own checks on run top_signoff_3's netlists pass but flat
+timing (on that skew) and the IR split: scan shift of both levels (4 tile
+chains, 37 top chains), the four-state reset (0 of 47 control outputs
+unknown), the hold-signal report, the Vt mix and the floorplan check of the
+final DEF. Flat timing annotates every loaded net and reads setup +5.2 ps
+and hold +3.2 ps. The channel-contents target (only repeaters and per-tile
+registers in the channels) is missed (1,852 of 6,382 channel cells are top
+logic) and reported by the floorplan check without failing it.
+
+`make signoff` was run from a clean checkout of commit c628f86. It rebuilt
+both levels to GDS, passed the tile's whole run, and gave the top the same
+figures as run top_signoff_2 on the same commit (setup +7.1 ps, hold +5.2 ps,
+IR 2.95% and 2.50%, one clock pin at 90.6 ps of slew). It stopped after the
+top's run, whose verdict was FAIL: clocks on that pin, record on figures
+that differ from run top_signoff_1's in runs/signoff.csv, and slack and
+electrical on pending rows that the commit still held. The project's checks
+therefore did not run there. The commits after it add
+the ECO's clock-pin buffer and its second round, which only the working
+build has run (run top_signoff_3).
 
 The RTL is frozen at commit 39a2e26 (the last change under rtl/), and the
 freeze fixes the die outline of nlc_top at 311.202 x 248.940 um (1.2501 to
@@ -77,9 +91,7 @@ The landing checks (`make test`) cover sign-off of the function at both
 levels (bench, mutants, coverage), the tile flow through placement with its
 own checks for unconstrained endpoints, unmatched constraints, illegal
 macros and unconnected supplies, `signoff run --early` at both levels and
-the floorplan and scan check with its failing case. The channel-contents
-target (only repeaters and per-tile registers in the channels) is missed and
-reported by the floorplan check without failing it.
+the floorplan and scan check with its failing case.
 
 ## Use
 
