@@ -44,12 +44,17 @@ check-floorplan-fails: build/nlc_tile/3_place.odb
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Each level's run may end OPEN on its pending rows; the project's own checks
-# then run on what sign-off left behind.
+# Each level's run may end OPEN on its pending rows. Every step runs even when
+# one before it fails, so that one miss does not hide the others, and the
+# target fails at the end if any step did: the project's own checks run on
+# what sign-off left behind.
 signoff: tile-final top-final
-	signoff run signoff/nlc_tile.toml --out build/signoff/nlc_tile
-	signoff run signoff/nlc_top.toml --out build/signoff/nlc_top
-	$(MAKE) --no-print-directory checks tile-check-final top-check TOP_CHECK_STAGE=6_final
+	@status=0; \
+	signoff run signoff/nlc_tile.toml --out build/signoff/nlc_tile || status=1; \
+	signoff run signoff/nlc_top.toml --out build/signoff/nlc_top || status=1; \
+	$(MAKE) --no-print-directory -k checks tile-check-final top-check TOP_CHECK_STAGE=6_final || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a step above failed"; fi; \
+	exit $$status
 
 clean:
 	rm -rf build/nlc_tile build/nlc_top build/signoff

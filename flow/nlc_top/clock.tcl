@@ -429,7 +429,99 @@ foreach inst $fixed_clock_cells {
     $inst setPlacementStatus PLACED
 }
 
-# Repeaters on the trunk and the spokes
+# ----------------------------------------------------------------------------
+# Leaf spans
+# ----------------------------------------------------------------------------
+# The builder can hang registers far apart on one leaf: a gate's registers
+# along one side of a tile gave a leaf two sinks 90 um apart, and the far
+# one had 91 ps of clock slew against sign-off's 60. A leaf whose register
+# pins span more than leaf_max_span (half perimeter) is cut at the widest gap
+# along its longer side until each part fits, and each part away from the
+# leaf's buffer gets a copy of that buffer at its centre, driven from the
+# same net, so that it stays at the same depth of the tree.
+set leaf_max_span 40.0
+
+proc pin_parts {pins} {
+    if {[llength $pins] < 2 || [lindex [pin_spread $pins] 2] <= $::leaf_max_span} {
+        return [list $pins]
+    }
+    set xs [lmap pin $pins {lindex [iterm_centre $pin] 0}]
+    set ys [lmap pin $pins {lindex [iterm_centre $pin] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set ordered [lsort -real -index 1 [lmap pin $pins {list $pin [lindex [iterm_centre $pin] $axis]}]]
+    set cut 1
+    set widest -1.0
+    for {set i 1} {$i < [llength $ordered]} {incr i} {
+        set gap [expr {[lindex $ordered $i 1] - [lindex $ordered [expr {$i - 1}] 1]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $i
+        }
+    }
+    set low  [lmap item [lrange $ordered 0 [expr {$cut - 1}]] {lindex $item 0}]
+    set high [lmap item [lrange $ordered $cut end] {lindex $item 0}]
+    return [concat [pin_parts $low] [pin_parts $high]]
+}
+
+set split_report {}
+set split_index 0
+foreach net [$clock_block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$driver getInst] eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {[$buffer findITerm A] eq "NULL" || [[$buffer findITerm A] getNet] eq "NULL"} continue
+    set pins {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] ne "CLK" || [$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+            set leaf 0
+            break
+        }
+        lappend pins $iterm
+    }
+    if {!$leaf || [llength $pins] < 2} continue
+    set parts [pin_parts $pins]
+    if {[llength $parts] < 2} continue
+    # The part nearest the buffer keeps it
+    lassign [iterm_centre [$buffer findITerm Y]] buffer_x buffer_y
+    set keep 0
+    set keep_distance Inf
+    for {set i 0} {$i < [llength $parts]} {incr i} {
+        lassign [pin_spread [lindex $parts $i]] x y
+        if {abs($x - $buffer_x) + abs($y - $buffer_y) < $keep_distance} {
+            set keep_distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+            set keep $i
+        }
+    }
+    set span [lindex [pin_spread $pins] 2]
+    for {set i 0} {$i < [llength $parts]} {incr i} {
+        if {$i == $keep} continue
+        set part [lindex $parts $i]
+        lassign [pin_spread $part] x y
+        incr split_index
+        set copy [odb::dbInst_create $clock_block [$buffer getMaster] ${clock_port}_split_$split_index]
+        set copy_net [odb::dbNet_create $clock_block ${clock_port}_split_${split_index}_net]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        foreach iterm $part {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        place_clock_cell $copy $x $y
+        $copy setPlacementStatus PLACED
+        lappend split_report [format "%-16s %-12s %3d of %3d registers, leaf span %.1f um, %s" \
+            ${clock_port}_split_$split_index [[$buffer getMaster] getName] [llength $part] [llength $pins] $span [$net getName]]
+    }
+}
+puts "clock leaves      [llength $split_report] copies of leaf buffers for leaves over $leaf_max_span um"
+puts [join $split_report "\n"]
+
+# Repeaters on the trunk, the spokes and the leaves' copies
 repair_clock_nets -max_wire_length 80
 
 # ----------------------------------------------------------------------------
