@@ -28,3 +28,8 @@ top-eco-7,nlc_top,4,ECO,,5.4,0.0,-30.9,,0,,,top_route_3.rst
 top-eco-8,nlc_top,4,ECO,,5.2,0.0,5.3,,0,,,top_route_3.rst
 top-signoff-2,nlc_top,4,sign-off,,7.1,0.0,5.2,,0,3563.7,,top_signoff_2.rst
 top-signoff-3,nlc_top,4,sign-off,,5.2,0.0,5.1,,0,3564.5,,top_signoff_2.rst
+top-cts-3,nlc_top,4,clock tree,,10.2,0.0,9.9,,,3728.9,14.9,top_route_4.rst
+top-route-4,nlc_top,4,detailed route,,4.8,0.0,-19.3,0,0,3799.0,15.2,top_route_4.rst
+top-eco-9,nlc_top,4,ECO,,2.7,0.0,5.2,,0,,,top_route_4.rst
+top-eco-10,nlc_top,4,ECO,,4.7,0.0,6.1,,0,,,top_route_4.rst
+top-signoff-4,nlc_top,4,sign-off,,4.7,0.0,6.1,,0,3549.8,,top_route_4.rst

@@ -1,0 +1,91 @@
+.. ============================================================================
+.. top_route_4.rst : nlc_top clock leaves, route 4, ECO and sign-off run 4
+.. ============================================================================
+
+===================================================
+nlc_top clock leaves, route 4 and sign-off run 4
+===================================================
+
+Run top_signoff_3 failed clocks on one register, and flat timing missed its
+skew target on the same one. This run finds the cause in the clock tree,
+changes the tree, builds the top again from its placement and judges it with
+a whole sign-off run.
+
+Cause
+=====
+
+The clock tree of top_cts_2 was read leaf by leaf from ``4_cts.odb``: the
+spread (half perimeter) of the register clock pins on each net that drives
+registers only. The worst leaf was the clone of the error clock gate for the
+registers south of tile 6, ``clknet_1_0__leaf_u_delay_buffer.error_clk_g_tile6_u_tile_S``:
+two registers, at x 110.2 um and x 199.8 um, 89.9 um apart, with the leaf
+buffer beside the western one. The next were 56.1, 50.7, 42.9, 41.7 and
+41.0 um; the rest lay under 38 um. The far register,
+u_delay_buffer.error_e0[61]_reg, was the one with 90.6 ps of clock slew in
+run top_signoff_2, and after the ECO's clock-pin buffer the one 94.8 ps
+behind the port registers' mean in run top_signoff_3. The tree builder had
+put both registers of that clone on one leaf, and the ECO could only add a
+stage to the far one.
+
+Change
+======
+
+After the tree is built, ``flow/nlc_top/clock.tcl`` cuts every leaf whose
+register pins span more than 40 um at the widest gap along its longer side,
+until each part fits, and gives each part away from the leaf's buffer a copy
+of that buffer at its centre, driven from the same net, so that the part
+keeps the depth of the tree. The repeaters on long clock wires and the
+latency balancing follow as before. On this placement two leaves were cut::
+
+    clock leaves      2 copies of leaf buffers for leaves over 40.0 um
+    smp_clk_split_1  BUFx12_ASAP7_75t_L   1 of   2 registers, leaf span 89.6 um, clknet_1_0__leaf_u_delay_buffer.error_clk_g_tile6_u_tile_S
+    smp_clk_split_2  BUFx12_ASAP7_75t_L   1 of   4 registers, leaf span 40.3 um, clknet_1_0__leaf_u_delay_buffer.g_tile\[6\].lane_clk_core
+
+The cut takes only leaves whose every sink is a register clock pin. The
+builder's dummy loads (clkload inverters, which balance a leaf's load) keep
+four leaves of the new tree out of it, read again from its ``4_cts.odb``:
+56.1, 50.7, 42.9 and 41.0 um, each with one or two registers away from the
+rest (u_grad_reduce.grad_r1[1][394]_reg 48 um east of its leaf buffer,
+u_feed_in.data_p0[249]_reg 39 um).
+
+Clock tree and route
+====================
+
+``make top-final`` rebuilt the top from its placement (run top_cts_3). The
+balance report of the tree (slow corner, late derate taken off, the flow's
+estimate on placement)::
+
+    ss    smp_clk registers of both levels  436.7 to  486.5 ps, spread  49.8 ps
+    ff    smp_clk registers of both levels  252.8 to  294.7 ps, spread  41.9 ps
+    hold buffers      2352, 0 of them before 0 of the 640 memory inputs
+
+Setup was +10.2 ps and hold +9.9 ps after the tree, and +0.7 ps and +9.9 ps
+after global routing with no overflow. Detailed routing ended clean in
+37.0 minutes on 8 threads (7,528, 769, 422, 3, 0 markers, peak 21.5 GB).
+
+ECO
+===
+
+The first round (``5_eco``) found one register clock pin over 55 ps,
+hold_p0_reg, the in_hold port register, which hangs on a repeater's net of
+the free registers' branch, and put a buffer beside it::
+
+    ECO start: setup 8.0 ps at SS, hold -2.4 ps at FF, 29 pins over slew, 0 over capacitance, 1 clock nets over
+    ECO: clock net net6927, 1 pins over 55 ps, buffer at 98.0 67.4
+    ECO repair: setup 8.0 ps at SS, hold 6.0 ps at FF, 4 pins over slew, 0 over capacitance, 0 clock nets over
+    ECO: 93 cells added or resized
+
+Every wire was routed again on its global route, clean in 36.6 minutes
+(7,456, 813, 499, 8, 1, 1, 0 markers). The second round (``5_eco2``) read
+that round's extraction::
+
+    ECO start: setup 2.7 ps at SS, hold 5.2 ps at FF, 14 pins over slew, 0 over capacitance, 0 clock nets over
+    ECO repair: setup 5.9 ps at SS, hold 6.2 ps at FF, 4 pins over slew, 0 over capacitance, 0 clock nets over
+    ECO: 24 cells added or resized
+
+and routed clean in 34.9 minutes (7,614, 729, 419, 9, 1, 1, 0 markers). On
+its own extraction the flow reads setup +4.7 ps at SS and hold +6.1 ps at
+FF. The pins over slew that the ECO counts are those over 90% of the limit.
+The finish stage's own report reads hold -1.9 ps, because it takes the port
+budgets' reference register before it reads its extraction; sign-off reads
+the SPEF first.
