@@ -89,3 +89,71 @@ FF. The pins over slew that the ECO counts are those over 90% of the limit.
 The finish stage's own report reads hold -1.9 ps, because it takes the port
 budgets' reference register before it reads its extraction; sign-off reads
 the SPEF first.
+
+Sign-off run 4
+==============
+
+``make top-final`` finished the second round (fill, GDS and views), and
+``signoff run signoff/nlc_top.toml -j 6 --record`` judged it in 22 minutes
+(run top_signoff_4)::
+
+    SIGNOFF FAIL nlc_top (not signed off): 26 passed; failed: clocks, electrical; open: ir
+
+Clocks failed only on its pending row, which had nothing under it any more:
+the port registers of smp_clk lie within 19.5 ps of their mean at SS
+(47 ps allowed; 94.8 ps in run 3), and the worst register clock slew is
+39.7 ps. The row was taken out. Setup is +4.7 ps at SS and hold +6.1 ps at
+FF; routing, drc, lvs, grid and power (196.97 mW) pass. Two items stand:
+
+* electrical: four pins over the 0.32 ns slew limit at SS::
+
+      tile_x[262]_reg/D    0.3397 ns    driver place4745 (BUFx3, x 107 um), load at x 205 um
+      tile_x[258]_reg/D    0.3352 ns    driver place4736 (BUFx3, x 110 um), load at x 207 um
+      tile_x[266]_reg/D    0.3303 ns    driver place4753 (BUFx3, x 105 um), load at x 207 um
+      _23209_/Y            0.3206 ns    INVx1 at (100, 55) um driving g_tile[1].u_tile/x_in[30] at (220, 20) um
+
+  Each is one long net across a tile or a channel. The ECO counted them
+  (``4 pins over slew`` after repair) but its repair_design, which judges a
+  net on its own estimate of the wire, left them as they were. A trial
+  outside the flow, on this run's ECO database and extraction, sized the
+  four drivers up one step at a time until their loads' slew read under
+  288 ps on the extraction (BUFx6f, BUFx6f, BUFx5 and INVx2): no pin was
+  left over the limit, and setup and hold did not change (+4.65 ps and
+  +6.11 ps). The cells were not legalized or routed there, so this is not a
+  result; the step is not in the flow yet, and the item stands in
+  signoff/pending as nlc_top:electrical.
+* ir: 2.9516% on VDD and 2.5046% on VSS, as in runs 2 and 3, worst at the
+  memories, which sign-off counts at 8.85 mW each (nlc_top:ir).
+
+The project's checks on run 4's netlists pass but the IR split (VDD 3.185%
+over both levels). Flat timing annotates every loaded net and reads setup
++4.7 ps and hold +11.1 ps at SS, hold +3.2 ps at FF, and a register skew of
+70.5 ps at SS (57.6 ps at FF); the memories' clock pins lead the registers'
+mean by 101.5 to 104.8 ps at SS. The hold-signal report gives every tile at
+least 353.5 ps of setup at SS and 65.4 ps of hold at FF. Scan shift (4 and
+37 chains), the four-state reset (0 of 47 control outputs unknown), the Vt
+mix (0.35% SLVT of 209,620 cells) and the floorplan check of the final DEF
+pass; the channel cells are 1,851 of 6,178 top logic (reported, a known
+miss).
+
+make signoff from a clean checkout
+==================================
+
+``make signoff`` ran in a clean clone of commit 41bf7ca (the clock-leaf
+change and the make target that runs every step), with an empty build
+folder, beside the working build. Once the clone had written the top's
+views, and before either sign-off run began, it was moved to commit
+f2edf6a, which adds this run's records and pending rows and changes no file
+that a stage reads. The whole target took 2 hours 48 minutes.
+
+* nlc_tile: SIGNOFF PASS (26 passed).
+* nlc_top: ``SIGNOFF OPEN nlc_top (not signed off): 27 passed; open: ir,
+  electrical``. Of its 94 figures, 93 equal run top_signoff_4's and one
+  differs (the RTL simulation's time, 0.330 s against 0.332 s); the record
+  check passed against runs/signoff.csv. The lock check had nothing to
+  compare in the clone's folder.
+* The project's checks: scan shift (4 and 37 chains), the four-state reset,
+  flat timing (skew 70.5 ps at SS, 57.6 ps at FF), the hold-signal report
+  (the table above, figure for figure), the Vt mix (0.35% of 209,620 cells)
+  and the floorplan checks pass; the IR split fails on VDD (3.185%). The
+  target therefore ended with an error after running every step.

@@ -7,7 +7,7 @@ adapts the taps by LMS from the error that the downstream equalizer returns.
 It is hardened in ASAP7 as one tile (nlc_tile), placed eight times, and a top
 level (nlc_top) with eight delay-buffer memories and the slice's own logic.
 
-![nlc_top routed, M4 to M7 (run top_signoff_3)](runs/top_final_2.png)
+![nlc_top routed, M4 to M7 (run top_signoff_4)](runs/top_final_3.png)
 
 ## Targets and results
 
@@ -18,67 +18,79 @@ runs/runs.csv).
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Clock | smp_clk 941 ps, setup at SS, hold at FF | tile: setup +25.5 ps, hold +6.3 ps, signed off | tile_signoff_1 |
-| | | top: setup +5.2 ps at SS, hold +5.1 ps at FF (after its ECO) | top_signoff_3 |
+| | | top: setup +4.7 ps at SS, hold +6.1 ps at FF (after its ECO) | top_signoff_4 |
 | Throughput | at least 32 samples per cycle | 32 | bench run workload |
 | Sample latency | at most 13 cycles, port to port | 10 | bench run workload |
 | Tap update | all 32 outputs change on the same word | shown for six tap writes | bench run tap_update |
 | Tile size | about 29,000 cells, depth 2 to 4 | 22,120 at synthesis, depth 4 | tile_synth_first |
-| Top size | about 12,000 cells of its own | 15,688 at synthesis; 209,828 cells over all levels | top_signoff_3 |
-| Outline | rectangle 1.25:1, fixed at RTL freeze | 311.202 x 248.940 um (1.2501), frozen | top_signoff_3 |
+| Top size | about 12,000 cells of its own | 15,688 at synthesis; 209,620 cells over all levels | top_signoff_4 |
+| Outline | rectangle 1.25:1, fixed at RTL freeze | 311.202 x 248.940 um (1.2501), frozen | top_signoff_4 |
 | Tile utilization | 58% | 56.5% after routing | tile_signoff_1 |
 | Channels | at most 12 um | 11.988 um | top_place_2 |
 | Keep-out | 22 x 22 um at 40% / 30%, M1 to M5 | placed, blocked, 18.2 um from the nearest tile | top_place_2 |
-| Skew | at most 100 ps flat | 113.2 ps at SS (missed, one late port register, see Status), 96.5 ps at FF, over 15,320 registers of both levels; the memories are clocked ahead by design and reported apart; tile alone 24.5 ps | top_signoff_3 (flat timing), tile_signoff_1 |
-| IR drop | 3% per rail, 0.5% tile, 2.5% top, each SRAM at 3 mW | tile 0.23%; top 2.95% VDD, 2.50% VSS, with each memory counted at 8.85 mW (open, see Status) | tile_signoff_1, top_signoff_3 |
-| Vt mix | SLVT at most 28% of cells | 0.36% of 209,828 cells over both levels | top_signoff_3 (Vt mix check) |
-| Port budgets | 425 / 375 / 515 ps, ring 2.0 ns | timing and sdc checks of both whole runs | tile_signoff_1, top_signoff_3 |
-| Hold signal | worst slack for each tile reported | setup at least 404.1 ps at SS, hold at least 65.4 ps at FF, every tile | top_signoff_3 (hold-signal report) |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 27 of 30, 20 of 20 | top_signoff_3 |
+| Skew | at most 100 ps flat | 70.5 ps at SS, 57.6 ps at FF, over 15,320 registers of both levels; the memories are clocked ahead by design and reported apart; tile alone 24.5 ps | top_signoff_4 (flat timing), tile_signoff_1 |
+| IR drop | 3% per rail, 0.5% tile, 2.5% top, each SRAM at 3 mW | tile 0.23%; top 2.95% VDD, 2.50% VSS, with each memory counted at 8.85 mW (open, see Status) | tile_signoff_1, top_signoff_4 |
+| Vt mix | SLVT at most 28% of cells | 0.35% of 209,620 cells over both levels | top_signoff_4 (Vt mix check) |
+| Port budgets | 425 / 375 / 515 ps, ring 2.0 ns | timing and sdc checks of both whole runs | tile_signoff_1, top_signoff_4 |
+| Hold signal | worst slack for each tile reported | setup at least 353.5 ps at SS, hold at least 65.4 ps at FF, every tile | top_signoff_4 (hold-signal report) |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 27 of 30, 20 of 20 | top_signoff_4 |
 
 ## Status
 
 The design is not signed off. nlc_tile passed a whole `signoff run`
 (SIGNOFF PASS, run tile_signoff_1, and again from a clean checkout).
-nlc_top's whole run top_signoff_3, on the routed top after both ECO rounds,
-ended FAIL on clocks with ir open, and passed the other 27 groups, among
-them slack (setup +5.2 ps at SS, hold +5.1 ps at FF), electrical, routing,
-drc, lvs, grid and power. Both misses stand in signoff/pending.
+nlc_top's whole run top_signoff_4, on the routed top after both ECO rounds,
+passed 26 groups, among them slack (setup +4.7 ps at SS, hold +6.1 ps at
+FF), routing, drc, lvs, grid and power. Its verdict was FAIL: clocks failed
+only on its pending row from run top_signoff_3, which had nothing under it
+any more (port skew 19.5 ps, clock slew 39.7 ps) and was taken out;
+electrical failed and ir was open. Both stand in signoff/pending:
 
-- clocks: one port register, u_delay_buffer.error_e0[61]_reg, is clocked
-  94.8 ps after the port registers' mean at SS, against 47 ps. Its leaf
-  buffer stands 89 um away across tile 6. In run top_signoff_2 that pin's
-  clock slew was 90.6 ps at TT against 60 ps, and the ECO's clock-pin buffer
-  that cured it made the clock late. The fix belongs in the clock tree. The
-  same register sets the flat register skew of 113.2 ps at SS, against
-  71.1 ps in run top_signoff_2.
+- electrical: 4 pins over the 0.32 ns slew limit at SS, by up to 20 ps
+  (tile_x[262]_reg/D at 0.340 ns). Three BUFx3 drivers west of tile 6
+  drive tile_x registers about 98 um east, across the tile, and an INVx1
+  drives tile 1's x_in[30] over about 155 um. The ECO's repair_design
+  judges these nets on its own wire estimate, finds them within the limit
+  and leaves them. A driver upsize judged on the extraction is the planned
+  fix; it is not in the flow yet.
 - ir: 2.95% on VDD and 2.50% on VSS against 2.5%. The worst points are the
   memories, which sign-off counts at 8.85 mW each, because the limits'
   `power.macro_mw` adds its 3 mW to the memory model's own 5.85 mW, while
   the requirement counts each memory at 3 mW. The limit misstates the
   requirement here. The IR split check (3% per rail over both levels)
-  misses on VDD for the same cause (3.19%; VSS 2.72%). The grid was
-  reworked (runs/top_route_3.rst), and the channels' edge rows, which had
-  5% of drop in run top_signoff_1, are no longer among the worst points.
+  misses on VDD for the same cause (3.185%; VSS 2.714%).
 
-The project's own checks on run top_signoff_3's netlists pass but flat
-timing (on that skew) and the IR split: scan shift of both levels (4 tile
-chains, 37 top chains), the four-state reset (0 of 47 control outputs
-unknown), the hold-signal report, the Vt mix and the floorplan check of the
-final DEF. Flat timing annotates every loaded net and reads setup +5.2 ps
-and hold +3.2 ps. The channel-contents target (only repeaters and per-tile
-registers in the channels) is missed (1,852 of 6,382 channel cells are top
-logic) and reported by the floorplan check without failing it.
+The clock miss of run top_signoff_3 (one port register 94.8 ps late, flat
+skew 113.2 ps) is gone: the tree builder had hung that register 90 um from
+its leaf buffer, and every leaf of register pins that spans more than
+40 um is now cut and its far part given a copy of the leaf buffer at the
+same depth (runs/top_route_4.rst).
 
-`make signoff` was run from a clean checkout of commit c628f86. It rebuilt
-both levels to GDS, passed the tile's whole run, and gave the top the same
-figures as run top_signoff_2 on the same commit (setup +7.1 ps, hold +5.2 ps,
-IR 2.95% and 2.50%, one clock pin at 90.6 ps of slew). It stopped after the
-top's run, whose verdict was FAIL: clocks on that pin, record on figures
-that differ from run top_signoff_1's in runs/signoff.csv, and slack and
-electrical on pending rows that the commit still held. The project's checks
-therefore did not run there. The commits after it add
-the ECO's clock-pin buffer and its second round, which only the working
-build has run (run top_signoff_3).
+The project's own checks on run top_signoff_4's netlists pass but the IR
+split: scan shift of both levels (4 tile chains, 37 top chains), the
+four-state reset (0 of 47 control outputs unknown), flat timing (every
+loaded net annotated, setup +4.7 ps, hold +3.2 ps, register skew 70.5 ps
+at SS and 57.6 ps at FF), the hold-signal report, the Vt mix and the
+floorplan check of the final DEF. The channel-contents target (only
+repeaters and per-tile registers in the channels) is missed (1,851 of
+6,178 channel cells are top logic) and reported by the floorplan check
+without failing it.
+
+`make signoff` ran from a clean checkout of commit 41bf7ca, with an empty
+build folder, in 2 hours 48 minutes on this machine. Before its sign-off
+runs began, the clone was moved to commit f2edf6a, which changes only
+runs/ and signoff/pending, so that the runs were judged against this
+run's records and pending rows; every stage of the build reads the same
+files at both commits. It rebuilt both levels from RTL to GDS. The tile's
+run passed (SIGNOFF PASS). The top's run ended SIGNOFF OPEN (27 passed;
+open: ir, electrical), with every figure equal to run top_signoff_4's
+(setup 0.004653 ns, hold 0.006112 ns, IR 2.9516% and 2.5046%, 196.97 mW),
+so the record check passed against runs/signoff.csv. The project's checks
+then gave the same results as in the working build, figure for figure:
+flat timing, the hold-signal report, scan shift, the four-state reset, the
+Vt mix and the floorplan checks pass, and the IR split fails on VDD
+(3.185%), so `make signoff` ended with an error, as it should while that
+row is pending.
 
 The RTL is frozen at commit 39a2e26 (the last change under rtl/), and the
 freeze fixes the die outline of nlc_top at 311.202 x 248.940 um (1.2501 to
@@ -97,7 +109,10 @@ the floorplan and scan check with its failing case.
 
 The project needs the installed tools `signoff`, `yosys`, `openroad`,
 `verilator` and `python3`, and reads the ASAP7 platform at
-`$FLOW_HOME/platforms/asap7`.
+`$FLOW_HOME/platforms/asap7`. The layout stages and `make signoff` also
+need `$PYTHON_EXE`, a Python with the `klayout` module (GDS streaming and
+layout pictures), and Icarus Verilog (`iverilog`, `vvp`) for the scan-shift
+and reset simulations.
 
 | Command | What it does |
 |---|---|
@@ -105,7 +120,7 @@ The project needs the installed tools `signoff`, `yosys`, `openroad`,
 | `make vectors` | writes the bench's vectors from the reference model into tests/cases |
 | `make tile-place`, `make top-place` | the flow of one level up to placement |
 | `make tile-final`, `make top-final` | the flow of one level to GDS and its hand-off views (LEF, Liberty per corner, netlist, SPEF) |
-| `make signoff` | every level to GDS, then the `signoff` command and the project's own checks |
+| `make signoff` | every level to GDS, then the `signoff` command at each level and the project's own checks; every step runs, and the target fails at the end if one did |
 
 `make test` is the test command, and CI runs it through `.ci/run`. The
 sign-off of the project is the `signoff` command alone; only SIGNOFF PASS is
