@@ -33,3 +33,4 @@ top-route-4,nlc_top,4,detailed route,,4.8,0.0,-19.3,0,0,3799.0,15.2,top_route_4.
 top-eco-9,nlc_top,4,ECO,,2.7,0.0,5.2,,0,,,top_route_4.rst
 top-eco-10,nlc_top,4,ECO,,4.7,0.0,6.1,,0,,,top_route_4.rst
 top-signoff-4,nlc_top,4,sign-off,,4.7,0.0,6.1,,0,3549.8,,top_route_4.rst
+top-signoff-5,nlc_top,4,sign-off,,4.7,0.0,6.1,,0,3549.8,,top_route_4.rst

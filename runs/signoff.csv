@@ -23,7 +23,7 @@ nlc_top,exceptions,17
 nlc_top,hold_slack_ns,0.006112
 nlc_top,max_delays_ns,14.941
 nlc_top,period_ns,0.941
-nlc_top,power_mw,196.974
+nlc_top,power_mw,196.975
 nlc_top,setup_slack_ns,0.004653
 nlc_top,synth_cells,15688
 nlc_top,timed_endpoints,23441
