@@ -56,5 +56,26 @@ signoff: tile-final top-final
 	if [ $$status -ne 0 ]; then echo "make signoff: a step above failed"; fi; \
 	exit $$status
 
+# ============================================================================
+# Hand-off
+# ============================================================================
+# Both levels' hand-off views in one folder a level: GDS, abstract LEF,
+# Liberty and SPEF for each corner, the final netlist and the constraints of
+# both modes (func, shift) as sign-off reads them.
+HANDOFF := build/handoff
+
+handoff: tile-final top-final
+	@set -e; for level in nlc_tile nlc_top; do \
+	    mkdir -p $(HANDOFF)/$$level; \
+	    cp build/$$level/6_final.gds build/$$level/6_final.v $(HANDOFF)/$$level/; \
+	    cp build/$$level/views/$$level.lef build/$$level/views/$$level\_*.lib \
+	       build/$$level/views/$$level\_*.spef $(HANDOFF)/$$level/; \
+	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	    for corner in ss tt ff; do \
+	        test -s $(HANDOFF)/$$level/$$level\_$$corner.lib; test -s $(HANDOFF)/$$level/$$level\_$$corner.spef; \
+	    done; \
+	    echo "handoff: $$level: $$(ls $(HANDOFF)/$$level | wc -l) files in $(HANDOFF)/$$level"; \
+	done
+
 clean:
-	rm -rf build/nlc_tile build/nlc_top build/signoff
+	rm -rf build/nlc_tile build/nlc_top build/signoff build/handoff

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. top_route_4.rst : nlc_top clock leaves, route 4, ECO and sign-off run 4
+.. top_route_4.rst : nlc_top clock leaves, route 4, ECO and sign-off runs 4 and 5
 .. ============================================================================
 
-===================================================
-nlc_top clock leaves, route 4 and sign-off run 4
-===================================================
+=========================================================
+nlc_top clock leaves, route 4 and sign-off runs 4 and 5
+=========================================================
 
 Run top_signoff_3 failed clocks on one register, and flat timing missed its
 skew target on the same one. This run finds the cause in the clock tree,
@@ -119,9 +119,8 @@ FF; routing, drc, lvs, grid and power (196.97 mW) pass. Two items stand:
   four drivers up one step at a time until their loads' slew read under
   288 ps on the extraction (BUFx6f, BUFx6f, BUFx5 and INVx2): no pin was
   left over the limit, and setup and hold did not change (+4.65 ps and
-  +6.11 ps). The cells were not legalized or routed there, so this is not a
-  result; the step is not in the flow yet, and the item stands in
-  signoff/pending as nlc_top:electrical.
+  +6.11 ps). The cells were not legalized or routed there, so this was no
+  result; the flavour swap of the next section replaced it.
 * ir: 2.9516% on VDD and 2.5046% on VSS, as in runs 2 and 3, worst at the
   memories, which sign-off counts at 8.85 mW each (nlc_top:ir).
 
@@ -136,8 +135,8 @@ mix (0.35% SLVT of 209,620 cells) and the floorplan check of the final DEF
 pass; the channel cells are 1,851 of 6,178 top logic (reported, a known
 miss).
 
-make signoff from a clean checkout
-==================================
+make signoff from a clean checkout, on run 4's commit
+=====================================================
 
 ``make signoff`` ran in a clean clone of commit 41bf7ca (the clock-leaf
 change and the make target that runs every step), with an empty build
@@ -157,3 +156,39 @@ that a stage reads. The whole target took 2 hours 48 minutes.
   (the table above, figure for figure), the Vt mix (0.35% of 209,620 cells)
   and the floorplan checks pass; the IR split fails on VDD (3.185%). The
   target therefore ended with an error after running every step.
+
+Flavour swap and sign-off run 5
+===============================
+
+A new stage, ``5_vt`` (``flow/eco_vt.tcl``), reads the second round's
+database and extraction, lists every pin of a standard cell over the slew
+limit less ``eco_slew_margin`` (288 ps), and moves each such net's driver to
+a faster threshold flavour of the same cell (R to L to SL), which has the
+same footprint and pins, until the net's loads read under 288 ps or no
+faster flavour is left. No cell moves and no wire changes. On this run it
+made 17 swaps on 10 nets::
+
+    ECO vt start: setup 4.7 ps at SS, hold 6.1 ps at FF, 10 pins over 288.0 ps
+    ECO vt repair: setup 4.7 ps at SS, hold 6.1 ps at FF, 17 swaps, 6 pins over 288.0 ps, 0 over the limit of 320.0 ps
+
+Six pins stay between 288 and 320 ps, their drivers already SLVT; a larger
+cell there would need legalizing and routing again. ``make top-final``
+finished it (the top's synthesis ran again for the changed make file and
+wrote the same netlist, so no earlier stage ran), and ``signoff run
+signoff/nlc_top.toml -j 8 --record`` judged it in 21 minutes (run
+top_signoff_5)::
+
+    SIGNOFF FAIL nlc_top (not signed off): 27 passed; failed: electrical; open: ir
+
+Electrical failed only on its pending row, which was taken out: no pin is
+over a limit, and the worst slew is 0.3079 ns at SS
+(u_grad_reduce.grad_r1[1][214]_reg/D, against 0.32 ns). Of the run's 94
+figures, only the power figures (196.975 mW against 196.974 mW, leakage
+1.0599 mW against 1.0598 mW) and the RTL simulation's time differ from run
+4's; drc and lvs pass on the swapped cells. The picture of the layout (``top_final_3.png``,
+M4 to M7) is the same for runs 4 and 5.
+
+The project's checks on run 5's netlists give run 4's results line for
+line, but the Vt mix, which now counts 0.36% SLVT (0.35% in run 4): flat
+timing, the hold-signal report, scan shift, the four-state reset and the
+floorplan checks pass, and the IR split fails on VDD (3.185%).
