@@ -192,3 +192,24 @@ The project's checks on run 5's netlists give run 4's results line for
 line, but the Vt mix, which now counts 0.36% SLVT (0.35% in run 4): flat
 timing, the hold-signal report, scan shift, the four-state reset and the
 floorplan checks pass, and the IR split fails on VDD (3.185%).
+
+make signoff again in the same clone, on run 5's commit
+=======================================================
+
+The clone of the section before was moved to commit c229f04, which adds the
+5_vt stage, the make rule for it and run 5's records and pending rows, and
+``make signoff`` ran again there. Make redid only the stages whose inputs
+had changed: the top's synthesis (its make file is one of its inputs; it
+wrote the same netlist, so the floorplan and later stages up to the second
+ECO round were not redone), then 5_vt, finish, GDS and views, and then both
+sign-off runs and the project's checks.
+
+* nlc_tile: SIGNOFF PASS (26 passed).
+* nlc_top: ``SIGNOFF OPEN nlc_top (not signed off): 28 passed; open: ir``.
+  Of its 94 figures, 93 equal run top_signoff_5's (the RTL simulation's time
+  differs), and the record check passed.
+* The project's checks gave the working build's results line for line; the
+  IR split fails on VDD (3.185%), so the target ended with an error after
+  running every step.
+
+A rebuild of commit c229f04 from an empty folder was not run.
