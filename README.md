@@ -7,7 +7,7 @@ adapts the taps by LMS from the error that the downstream equalizer returns.
 It is hardened in ASAP7 as one tile (nlc_tile), placed eight times, and a top
 level (nlc_top) with eight delay-buffer memories and the slice's own logic.
 
-![nlc_top routed, M4 to M7 (runs top_signoff_5 and top_signoff_5)](runs/top_final_3.png)
+![nlc_top routed, M4 to M7 (runs top_signoff_4 and top_signoff_5)](runs/top_final_3.png)
 
 ## Targets and results
 
