@@ -240,8 +240,10 @@ reach the last rail before a tile or memory edge. A 16 um bump pad spans at
 least one whole M9 strap of its rail wherever the array stands, since each
 rail's straps repeat every 12.5 um.
 
-LVT is the base flavour. SLVT is used on critical paths only, at most 28% of
-the cells over the whole design, and RVT may recover leakage.
+LVT is the base flavour. SLVT is used on critical paths, and at the top's
+last ECO stage on the drivers of long nets whose slew would otherwise exceed
+the limit, at most 28% of the cells over the whole design, and RVT may
+recover leakage.
 
 8 Tile port budgets
 ===================
