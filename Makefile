@@ -59,23 +59,24 @@ signoff: tile-final top-final
 # ============================================================================
 # Hand-off
 # ============================================================================
-# Both levels' hand-off views in one folder a level: GDS, abstract LEF,
-# Liberty and SPEF for each corner, the final netlist and the constraints of
-# both modes (func, shift) as sign-off reads them.
+# Both levels' hand-off views in one folder, named as the integration notes
+# list them: GDS, abstract LEF, Liberty and SPEF for each corner, the final
+# netlist and the constraints of both modes (func, shift) as sign-off reads
+# them.
 HANDOFF := build/handoff
 
 handoff: tile-final top-final
-	@set -e; for level in nlc_tile nlc_top; do \
-	    mkdir -p $(HANDOFF)/$$level; \
-	    cp build/$$level/6_final.gds build/$$level/6_final.v $(HANDOFF)/$$level/; \
-	    cp build/$$level/views/$$level.lef build/$$level/views/$$level\_*.lib \
-	       build/$$level/views/$$level\_*.spef $(HANDOFF)/$$level/; \
-	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	@set -e; mkdir -p $(HANDOFF); for level in nlc_tile nlc_top; do \
+	    cp build/$$level/6_final.gds $(HANDOFF)/$$level.gds; \
+	    cp build/$$level/6_final.v $(HANDOFF)/$$level.v; \
+	    cp build/$$level/views/$$level.lef $(HANDOFF)/; \
 	    for corner in ss tt ff; do \
-	        test -s $(HANDOFF)/$$level/$$level\_$$corner.lib; test -s $(HANDOFF)/$$level/$$level\_$$corner.spef; \
+	        test -s build/$$level/views/$$level\_$$corner.lib; test -s build/$$level/views/$$level\_$$corner.spef; \
+	        cp build/$$level/views/$$level\_$$corner.lib build/$$level/views/$$level\_$$corner.spef $(HANDOFF)/; \
 	    done; \
-	    echo "handoff: $$level: $$(ls $(HANDOFF)/$$level | wc -l) files in $(HANDOFF)/$$level"; \
-	done
+	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/; \
+	done; \
+	echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
 
 clean:
 	rm -rf build/nlc_tile build/nlc_top build/signoff build/handoff

@@ -122,7 +122,7 @@ and reset simulations.
 | `make vectors` | writes the bench's vectors from the reference model into tests/cases |
 | `make tile-place`, `make top-place` | the flow of one level up to placement |
 | `make tile-final`, `make top-final` | the flow of one level to GDS and its hand-off views (LEF, Liberty per corner, netlist, SPEF) |
-| `make handoff` | both levels to GDS, then their hand-off views in build/handoff/LEVEL: GDS, LEF, Liberty and SPEF at SS, TT and FF, the final netlist and the func and shift SDC |
+| `make handoff` | both levels to GDS, then their hand-off views in build/handoff (integration notes, section 1): GDS, LEF, Liberty and SPEF at SS, TT and FF, the final netlist and the func and shift SDC |
 | `make signoff` | every level to GDS, then the `signoff` command at each level and the project's own checks; every step runs, and the target fails at the end if one did |
 
 `make test` is the test command, and CI runs it through `.ci/run`. The
