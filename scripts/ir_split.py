@@ -8,9 +8,10 @@ import re
 import sys
 
 # A tile cell sees both drops, so their sum is held to the 3% per rail. Each
-# level's own share (0.5% tile, 2.5% top) is judged by signoff's ir check.
+# level's own share (0.3% tile, 2.7% top) is judged by signoff's ir check,
+# and a report judged against another share is refused.
 TOTAL_LIMIT_PCT = 3.0
-SHARES_PCT = {"nlc_tile": 0.5, "nlc_top": 2.5}
+SHARES_PCT = {"nlc_tile": 0.3, "nlc_top": 2.7}
 
 DROP_TEXT = re.compile(r"^([-+\d.eE]+) % \(at most ([-+\d.eE]+)\)")
 
@@ -78,6 +79,9 @@ def main():
         total = sum(drops[level][rail][0] for level in SHARES_PCT)
         if total > TOTAL_LIMIT_PCT:
             problems.append("sum over the limit")
+        for level, share in SHARES_PCT.items():
+            if abs(drops[level][rail][1] - share) > 1e-6:
+                problems.append(f"{level} was judged at {drops[level][rail][1]:g} %, not its share of {share:g} %")
         failures += bool(problems)
         print(f"{'FAIL' if problems else 'PASS'}  {rail:6s} {', '.join(parts)}, sum {total:.3f} % "
               f"(at most {TOTAL_LIMIT_PCT:g})" + (f": {'; '.join(problems)}" if problems else ""))

@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 58000                      # twice the planned 29,000: a ceiling for synthesis settings
 
 [limits]
-ir_drop_pct = 0.5                  # the tile's share of the 3% per rail; nlc_top has 2.5
+ir_drop_pct = 0.3                  # the tile's share of the 3% per rail; nlc_top has 2.7
 
 [routing]
 top_layer = "M5"
@@ -21,3 +21,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"              # the outline at 58% (within half a point) of 3,056 um2 of routed cells, taps included
+max = 5640

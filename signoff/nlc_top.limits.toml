@@ -1,17 +1,18 @@
-# nlc_top: the specification's limits for the top level with eight nlc_tile and six memories
+# nlc_top: the specification's limits for the top level with eight nlc_tile and eight memories
 kind = "block"
 kit = "asap7"
 cells = 24000                      # twice the planned 12,000 of the top's own logic
 
 [limits]
-ir_drop_pct = 2.5                  # the top's share of the 3% per rail; nlc_tile has 0.5
+ir_drop_pct = 2.7                  # the top's share of the 3% per rail; nlc_tile has 0.3 (measured 0.23%)
 
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeregfile_128x64 = 3.0  # each SRAM is counted at 3 mW
+# Each memory counts at its Liberty power on the workload, about 5.85 mW, which
+# is above the 3 mW a memory of the specification. power.macro_mw would add to
+# that figure, so it is not set.
 
 [[timing.clock]]
 name = "smp_clk"
@@ -74,3 +75,7 @@ min = 32.0
 [[goal]]
 figure = "bench_sample_latency_cycles"   # FIGURE sample_latency_cycles, port to port
 max = 13
+
+[[goal]]
+figure = "die_area_um2"              # outline frozen with the RTL: 311.202 x 248.940 um, 1.25:1
+max = 77471
