@@ -40,6 +40,9 @@ check-floorplan-fails: build/nlc_tile/3_place.odb
 	python3 scripts/check_floorplan.py --level nlc_tile --stage place \
 	    --def tests/cases/floorplan_bad_tile.def --settings build/nlc_tile/reports/3_place.settings; \
 	test $$? -eq 1
+	python3 scripts/check_floorplan.py --level nlc_tile --stage final \
+	    --def tests/cases/floorplan_bad_tile.def --settings build/nlc_tile/reports/3_place.settings \
+	    | grep -q "^FAIL  utilization"
 
 # ============================================================================
 # Sign-off
@@ -61,11 +64,24 @@ signoff: tile-final top-final
 # ============================================================================
 # Both levels' hand-off views in one folder, named as the integration notes
 # list them: GDS, abstract LEF, Liberty and SPEF for each corner, the final
-# netlist and the constraints of both modes (func, shift) as sign-off reads
-# them.
-HANDOFF := build/handoff
+# netlist, the constraints of both modes (func, shift) resolved on the final
+# layout, and the run record.
+HANDOFF       := build/handoff
+HANDOFF_MODES := func shift
+HANDOFF_SDC   := $(foreach level,nlc_tile nlc_top,$(foreach mode,$(HANDOFF_MODES),build/$(level)/views/$(level).$(mode).sdc))
 
-handoff: tile-final top-final
+# The mode constraints call sign-off's port budget procedures, which a chip
+# team does not have. Each mode is read on the final database with the slow
+# corner SPEF and written back with the values that those procedures chose.
+build/nlc_tile/views/nlc_tile.%.sdc: build/nlc_tile/6_final.odb constraints/nlc_tile.%.sdc flow/handoff_sdc.tcl \
+                                     $(TILE_LIBRARY)
+	HANDOFF_MODE=$* $(TILE_OPENROAD) -log $(TILE_LOG)/6_sdc_$*.log flow/handoff_sdc.tcl
+
+build/nlc_top/views/nlc_top.%.sdc: build/nlc_top/6_final.odb constraints/nlc_top.%.sdc flow/handoff_sdc.tcl \
+                                   $(TOP_LIBRARY) $(TOP_TILE_VIEWS)
+	HANDOFF_MODE=$* $(TOP_OPENROAD) -log $(TOP_LOG)/6_sdc_$*.log flow/handoff_sdc.tcl
+
+handoff: tile-final top-final $(HANDOFF_SDC)
 	@set -e; mkdir -p $(HANDOFF); for level in nlc_tile nlc_top; do \
 	    cp build/$$level/6_final.gds $(HANDOFF)/$$level.gds; \
 	    cp build/$$level/6_final.v $(HANDOFF)/$$level.v; \
@@ -74,8 +90,12 @@ handoff: tile-final top-final
 	        test -s build/$$level/views/$$level\_$$corner.lib; test -s build/$$level/views/$$level\_$$corner.spef; \
 	        cp build/$$level/views/$$level\_$$corner.lib build/$$level/views/$$level\_$$corner.spef $(HANDOFF)/; \
 	    done; \
-	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/; \
+	    for mode in $(HANDOFF_MODES); do \
+	        test -s build/$$level/views/$$level.$$mode.sdc; \
+	        cp build/$$level/views/$$level.$$mode.sdc $(HANDOFF)/; \
+	    done; \
 	done; \
+	cp runs/runs.csv runs/signoff.csv $(HANDOFF)/; \
 	echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
 
 clean:

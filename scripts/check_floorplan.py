@@ -18,7 +18,7 @@ import sys
 TARGETS = {
     "nlc_tile": {
         "utilization_pct": 58.0,
-        "utilization_band": 2.0,
+        "utilization_band": 0.5,
         "edges": [
             ("left", ["x_in*", "x_valid_in"]),
             ("right", ["y_out*", "y_valid_out"]),
@@ -252,12 +252,13 @@ def check_utilization(layout, sites, masters, target, stage, results):
             continue
         cells += master["size"][0] * master["size"][1]
     utilization = 100.0 * cells / core
-    figure = f"{utilization:.1f}% ({cells:.1f} of {core:.1f} um2)"
+    figure = f"{utilization:.2f}% ({cells:.1f} of {core:.1f} um2)"
+    band = f"{target['utilization_pct']:.1f}% within {target['utilization_band']:.1f} points"
     if stage == "place":
-        results.append(("utilization", True, figure + f", target {target['utilization_pct']:.0f}% at the end"))
+        results.append(("utilization", True, figure + f", target {band} at the end"))
     else:
-        passed = abs(utilization - target["utilization_pct"]) <= target["utilization_band"]
-        results.append(("utilization", passed, figure + f", target {target['utilization_pct']:.0f}%"))
+        passed = abs(utilization - target["utilization_pct"]) <= target["utilization_band"] + 1e-9
+        results.append(("utilization", passed, figure + f", target {band}"))
 
 
 def pin_side(place, die):
@@ -750,8 +751,7 @@ def check_top_layers(layout, settings, target, stage, results):
 
 
 # Channels hold repeaters and the per-tile copies of the feed, lane, tap and
-# valid registers. Other cells there are counted but not judged, since the
-# placement is known to put some logic there.
+# valid registers, with their clock gates. Any other cell there is a miss.
 def check_channel_cells(layout, masters, target, channels, results):
     copies = [re.compile(pattern) for pattern in target["per_tile_copies"]]
     total, others = 0, []
@@ -776,8 +776,72 @@ def check_channel_cells(layout, masters, target, channels, results):
     largest = sorted(groups.items(), key=lambda item: -item[1])[:4]
     figure = (f"{len(others)} of {total} cells in the channels are neither repeaters nor per-tile copies"
               + ("" if not largest else " (" + ", ".join(f"{group} {count}" for group, count in largest) + ")")
-              + ", a known miss, reported and not judged")
-    results.append(("channel cells", None, figure))
+              + ("" if not others else ", first " + " ".join(others[:3])))
+    results.append(("channel cells", not others, figure))
+
+
+# A per-tile copy stands beside its own tile, within a channel's width of the
+# tile's outline, so that its outside path crosses one channel at most. A
+# copy reaches its tile pin directly or through one inverter or gate, and
+# its distance to that pin is reported with it.
+def check_tile_registers(layout, masters, target, tiles, results):
+    units = layout["units"]
+    copies = [re.compile(pattern) for pattern in target["per_tile_copies"]]
+    tile_master = masters[target["tile_master"]]
+    nets_of = {}
+    for net, connections in layout["nets"].items():
+        for component, _ in connections:
+            nets_of.setdefault(component, []).append(net)
+
+    def pin_point(tile, pin):
+        width, height = tile_master["size"]
+        shape = tile_master["shapes"][pin][0]
+        point = orient_point((shape[0] + shape[2]) / 2, (shape[1] + shape[3]) / 2,
+                             layout["components"][tile]["place"][2], width, height)
+        return tiles[tile][0] + point[0], tiles[tile][1] + point[1]
+
+    def copies_near(net, skip, depth):
+        found = []
+        for component, _ in layout["nets"][net]:
+            if component in skip or component not in layout["components"]:
+                continue
+            if any(copy.search(plain(component)) for copy in copies):
+                found.append(component)
+            elif depth and layout["components"][component]["master"] != target["tile_master"]:
+                for other in nets_of.get(component, []):
+                    if other != net and len(layout["nets"][other]) <= 3:
+                        found += copies_near(other, skip | {component}, depth - 1)
+        return found
+
+    per_tile, far, seen = {}, [], set()
+    for net, connections in sorted(layout["nets"].items()):
+        tile_pins = [(component, pin) for component, pin in connections if component in tiles]
+        if len(tile_pins) != 1:
+            continue
+        tile, pin = tile_pins[0]
+        for component in copies_near(net, {tile}, 1):
+            if component in seen or layout["components"][component]["place"] is None:
+                continue
+            seen.add(component)
+            box = placed_box(layout["components"][component], masters, units)
+            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            outline = tiles[tile]
+            beside = max(0.0, outline[0] - x, x - outline[2], outline[1] - y, y - outline[3])
+            pin_x, pin_y = pin_point(tile, pin)
+            worst = per_tile.setdefault(tile, [0, 0.0, 0.0])
+            worst[0] += 1
+            worst[1] = max(worst[1], beside)
+            worst[2] = max(worst[2], abs(x - pin_x) + abs(y - pin_y))
+            if beside > target["channel_max"] + 0.0005:
+                far.append(f"{plain(component)} {beside:.1f} um from {plain(tile)}")
+    if not per_tile:
+        results.append(("tile registers", False, "no per-tile copy is connected to a tile pin"))
+        return
+    lines = ", ".join(f"{plain(tile).split('.')[0]} {count} within {beside:.1f} um of it and {to_pin:.1f} um of their pins"
+                      for tile, (count, beside, to_pin) in sorted(per_tile.items()))
+    figure = (f"{len(seen)} per-tile copies at most {target['channel_max']:.1f} um out from their own tile: {lines}"
+              + ("" if not far else f"; {len(far)} further out, first " + "; ".join(far[:3])))
+    results.append(("tile registers", not far, figure))
 
 
 def check_top(layout, sites, masters, settings, target, stage, results):
@@ -795,6 +859,7 @@ def check_top(layout, sites, masters, settings, target, stage, results):
     check_top_layers(layout, settings, target, stage, results)
     check_chains(layout, masters, target, results)
     check_channel_cells(layout, masters, target, channels, results)
+    check_tile_registers(layout, masters, target, tiles, results)
 
 
 # ----------------------------------------------------------------------------

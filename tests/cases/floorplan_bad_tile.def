@@ -7,13 +7,13 @@ BUSBITCHARS "[]" ;
 DESIGN nlc_tile ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 10800 5940 ) ;
-ROW ROW_0 asap7sc7p5t 1080 1080 N DO 160 BY 1 STEP 54 0 ;
-ROW ROW_1 asap7sc7p5t 1080 1350 FS DO 160 BY 1 STEP 54 0 ;
+ROW ROW_0 asap7sc7p5t 1080 1080 N DO 70 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 1080 1350 FS DO 70 BY 1 STEP 54 0 ;
 COMPONENTS 4 ;
     - first_reg SDFHx1_ASAP7_75t_L + PLACED ( 1080 1080 ) N ;
-    - second_reg SDFHx1_ASAP7_75t_L + PLACED ( 3240 1080 ) N ;
-    - third_reg SDFHx1_ASAP7_75t_L + PLACED ( 5400 1350 ) FS ;
-    - clock_buffer BUFx2_ASAP7_75t_L + PLACED ( 7560 1350 ) FS ;
+    - second_reg SDFHx1_ASAP7_75t_L + PLACED ( 2484 1080 ) N ;
+    - third_reg SDFHx1_ASAP7_75t_L + PLACED ( 1080 1350 ) FS ;
+    - clock_buffer BUFx2_ASAP7_75t_L + PLACED ( 2484 1350 ) FS ;
 END COMPONENTS
 PINS 7 ;
     - smp_clk + NET smp_clk + DIRECTION INPUT + USE SIGNAL
