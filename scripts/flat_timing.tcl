@@ -101,17 +101,17 @@ foreach {check side} {setup max hold min} {
 }
 
 # ============================================================================
-# Clock skew over the registers of both levels
+# Clock skew over the registers and memories of both levels
 # ============================================================================
-# Each register's latency is taken midway between its early and late
-# arrival, so the derates widen no register's spread. The memories are
-# clocked ahead of the registers by design, so their clock pins are
-# reported apart against that lead and left out of the skew.
-set memory_cell  fakeregfile_128x64
-set memory_lead  80.0
+# Each clock pin's latency is taken midway between its early and late
+# arrival, so the derates widen no pin's spread. The tiles' own clock pins
+# and the clock gates are not counted. The registers' spread and the
+# memories' lead on the registers' mean are listed beside the figure.
+set memory_cell fakeregfile_128x64
 if {$mode eq "func"} {
     set smp_clk [get_clocks smp_clk]
     set latencies {}
+    set register_latencies {}
     set memory_latencies {}
     foreach pin [all_registers -clock smp_clk -edge_triggered -clock_pins] {
         set cell [get_property [$pin instance] ref_name]
@@ -120,33 +120,37 @@ if {$mode eq "func"} {
         set late  [get_property $pin arrival_max_$edge]
         set edge_time [expr {$edge eq "rise" ? 0.0 : [get_property $smp_clk period] / 2}]
         set latency [list [expr {($early + $late) / 2 - $edge_time}] [get_full_name $pin]]
+        lappend latencies $latency
         if {$cell eq $memory_cell} {
             lappend memory_latencies $latency
         } else {
-            lappend latencies $latency
+            lappend register_latencies $latency
         }
     }
-    if {[llength $latencies] < 2} {
-        puts "FAIL  skew  smp_clk $corner  only [llength $latencies] smp_clk registers were found"
+    if {[llength $register_latencies] < 2 || ![llength $memory_latencies]} {
+        puts "FAIL  skew  smp_clk $corner  [llength $register_latencies] registers and [llength $memory_latencies] memory clock pins were found"
     } else {
         set latencies [lsort -real -index 0 $latencies]
         lassign [lindex $latencies 0] earliest earliest_pin
         lassign [lindex $latencies end] latest latest_pin
         set skew [expr {$latest - $earliest}]
         set verdict [expr {$skew > $skew_limit ? "FAIL" : "PASS"}]
-        puts [format "%s  skew  smp_clk %-4s  %6.1f ps (at most %.0f) over %d registers, %.1f ps at %s to %.1f ps at %s" \
+        puts [format "%s  skew  smp_clk %-4s  %6.1f ps (at most %.0f) over %d clock pins, %.1f ps at %s to %.1f ps at %s" \
             $verdict $corner $skew $skew_limit [llength $latencies] $earliest $earliest_pin $latest $latest_pin]
+
+        set register_latencies [lsort -real -index 0 $register_latencies]
         set mean 0.0
-        foreach latency $latencies {
+        foreach latency $register_latencies {
             set mean [expr {$mean + [lindex $latency 0]}]
         }
-        set mean [expr {$mean / [llength $latencies]}]
-        if {[llength $memory_latencies]} {
-            set memory_latencies [lsort -real -index 0 $memory_latencies]
-            puts [format "INFO  memories smp_clk %-4s  %d clock pins %.1f to %.1f ps ahead of the registers' mean (%.0f by design)" \
-                $corner [llength $memory_latencies] [expr {$mean - [lindex $memory_latencies end 0]}] \
-                [expr {$mean - [lindex $memory_latencies 0 0]}] $memory_lead]
-        }
+        set mean [expr {$mean / [llength $register_latencies]}]
+        puts [format "INFO  registers smp_clk %-4s  %d clock pins within %.1f ps, mean %.1f ps" \
+            $corner [llength $register_latencies] \
+            [expr {[lindex $register_latencies end 0] - [lindex $register_latencies 0 0]}] $mean]
+        set memory_latencies [lsort -real -index 0 $memory_latencies]
+        puts [format "INFO  memories smp_clk %-4s  %d clock pins %.1f to %.1f ps ahead of the registers' mean" \
+            $corner [llength $memory_latencies] [expr {$mean - [lindex $memory_latencies end 0]}] \
+            [expr {$mean - [lindex $memory_latencies 0 0]}]]
     }
 }
 
