@@ -33,10 +33,11 @@ FLAT_INPUTS := --top-netlist $(CHECKS_TOP_NETLIST) --tile-netlist $(CHECKS_TILE_
 
 # The simulations and timing sessions of one check run up to four at once,
 # so the checks are meant to run one after another, not under make -j.
-checks: check-scan-shift check-reset-xsim check-flat-timing check-hold-signal check-vt-mix check-ir-split
+checks: check-scan-shift check-reset-xsim check-flat-timing check-hold-signal check-vt-mix check-ir-split \
+        check-lef
 
 checks-fails: check-scan-shift-fails check-reset-xsim-fails check-flat-timing-fails \
-              check-hold-signal-fails check-vt-mix-fails check-ir-split-fails
+              check-hold-signal-fails check-vt-mix-fails check-ir-split-fails check-lef-fails
 
 # ============================================================================
 # Checks
@@ -119,3 +120,25 @@ check-ir-split-fails:
 	python3 scripts/ir_split.py --tile-report tests/cases/ir_split_bad_tile.json \
 	    --top-report tests/cases/ir_split_bad_top.json > $(CHECKS_BUILD)/ir_split_bad.log 2>&1; \
 	    $(call expect_failure,ir_split_bad,FAIL  VDD)
+
+# ============================================================================
+# Abstract pin access
+# ============================================================================
+# Every signal pin of both abstracts must be free of its own layer's
+# obstruction and open to the die edge, and every routing layer blocked
+# elsewhere up to the die edge.
+LEF_TECH := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+.PHONY: check-lef check-lef-fails
+check-lef: build/nlc_tile/views/nlc_tile.lef build/nlc_top/views/nlc_top.lef
+	python3 scripts/check_lef_pins.py --tech $(LEF_TECH) $^
+
+check-lef-fails:
+	@mkdir -p $(CHECKS_BUILD)
+	python3 scripts/check_lef_pins.py --tech $(LEF_TECH) tests/cases/lef_pins_bad.lef \
+	    > $(CHECKS_BUILD)/lef_pins_bad.log 2>&1; \
+	    $(call expect_failure,lef_pins_bad,FAIL  covered      covered_in)
+	@for miss in "spacing      tight_out" "unreachable  buried_out" "open         M4"; do \
+	    grep -q -- "FAIL  $$miss" $(CHECKS_BUILD)/lef_pins_bad.log || \
+	        { echo "lef_pins_bad: no line 'FAIL  $$miss'"; exit 1; }; \
+	done

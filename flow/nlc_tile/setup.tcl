@@ -19,10 +19,11 @@ set tie_cells      {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The core is sized from the synthesized area, so that scan, the clock tree
-# and repair, about 12% together, bring it to the final utilization.
+# The core is sized from the synthesized area, so that scan, the clock tree,
+# repair and the taps bring it to the final utilization. They added 9.5% to
+# the synthesized area of the first routed tile (2,791.3 to 3,055.5 um2).
 set utilization_final  0.58
-set area_growth        1.12
+set area_growth        1.095
 set core_margin        1.08
 
 # Three tiles and two channels span the die across and up, and the die is

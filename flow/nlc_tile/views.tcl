@@ -21,6 +21,13 @@ read_spef $view_dir/${design}_$corner.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 
+# The bloated abstract covers every used layer over the die, pins included.
+# Each signal pin then gets a window to the die edge on its own layer, so
+# that a router outside can reach it.
 if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+    set bloated_lef $view_dir/$design.bloated.lef
+    write_abstract_lef -bloat_occupied_layers $bloated_lef
+    exec python3 flow/lef_pin_windows.py --lef $bloated_lef \
+        --tech $platform_dir/lef/asap7_tech_1x_201209.lef --out $view_dir/$design.lef >@ stdout 2>@ stderr
+    file delete $bloated_lef
 }
