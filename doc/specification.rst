@@ -114,12 +114,15 @@ only a typical view. Setup is closed at SS (0.63 V, 100 C) and hold at FF, and
 both are checked at every corner. Power is taken at TT.
 
 The top's registers are clocked late by the tile's insertion delay, so that
-every smp_clk register of both levels sees one clock edge within the 100 ps
-skew target. The memories differ from the plan here. They are clocked 80 ps
-ahead of the registers around them, so that their 50 ps input hold comes from
-the clock and not from about 2,400 hold buffers, and the paths into them keep
-over 120 ps of setup at SS. The flat skew check therefore measures the
-registers alone and reports the memories' lead apart.
+every smp_clk register and memory of both levels sees one clock edge within
+the 100 ps skew target. The skew is measured flat over the clock pins of
+those registers and memories, and not over the tiles' own clock pins or the
+clock gates. The memories are clocked 25 ps ahead of the registers around
+them in the tree builder's estimate, which the routed tree widens by about
+20 ps at SS. That lead keeps their clock pins inside the skew window, and it
+gives part of the 50 ps input hold that the memory model asks for. Hold
+buffers on the memory inputs give the rest, counted against the top's
+allowance of about 3,200 hold buffers.
 
 The two clocks meet only in nlc_ring_slave. Every crossing is a two-flop
 synchronizer (nlc_sync) on a request, an acknowledge or the smp_clk reset, or
@@ -165,38 +168,56 @@ north edges hold the port buffers and the port registers P0, P9 and E0.
 Channels between tiles are at most 12 um wide and hold only repeaters and the
 per-tile registers F1, G1, D1 and B1.
 
+The placement keeps to this arrangement in three steps. The port registers
+are placed first on the free sites nearest their pins in the edge strips,
+and each per-tile register on the free sites nearest the tile pin that it
+drives or loads, with the inverter or gate between them and the clock gate
+that drives that tile's group alone. These cells are selected by their
+connection to a port or a tile pin, and are fixed. Placement blockages then
+cover every part of the die outside the top region, which lies between the
+south row's side tiles and under the middle column, while the global
+placement runs. The blockages are then removed, a cell that the placer left
+outside the region is moved to its nearest point inside, and the fixed
+cells are freed, before repeaters and repair are added. A register of the
+north-middle tile (tile 6) stands in the channels beside that tile, since
+its south edge faces the middle tile across a gap of about 2 um.
+
 The eight memories stand upright in two groups of four in the southern half
 of the top region, below the keep-out, one group on each side of the ring and
 clock pins. In each group the memories stand as two pairs, and the two
 memories of a pair face each other across a pin channel of about 10 um. Each
 memory input needs about 50 ps of hold at every corner, which the memories'
-early clock provides (section 4). The top's area still allows for about 3,200
-hold buffers beside its logic.
+early clock and hold buffers provide (section 4). The top's area allows for
+about 3,200 hold buffers beside its logic.
 
 6.2 Sizes
 ---------
 
-The tile's core is sized from its synthesized area with 12% added for scan,
-the clock tree and repair, at 58% utilization, and its aspect is chosen so
-that three tiles, two channels of 12 um and two edge strips of 5 um give the
-die's 1.25:1. Two groups of four memories then need 129 um between the south
-row's side tiles, 19 um more than the slot arrangement leaves, so the die is
-widened at 1.25:1 until they fit, and the south row's side tiles stand against
-the edge strips. The resulting figures are listed in the following table,
-taken from the tile's sign-off run (tile_signoff_1 in runs/) and the top's
-placement (top_place_2 in runs/).
+The tile's core is sized from its synthesized area with 9.5% added for scan,
+the clock tree, repair and the taps, which is what the first routed tile
+added, so that the routed tile fills 58% of its core. Its aspect is chosen so
+that three tiles, two channels of 12 um and two edge strips of 5 um would
+give the die's 1.25:1. Two groups of four memories need 129 um between the
+south row's side tiles, more than the slot arrangement leaves, so the die was
+widened at 1.25:1 until they fit, and it was frozen with the RTL at that size.
+The tile was later resized to 58% within the frozen die, and the width that
+it freed went to the edge strips. The resulting figures are listed in the
+following table, taken from the tile's routed layout (tile_signoff_2 in
+runs/) and the top's floorplan (top_closure in runs/).
 
 ==============================  ==============================================
 Item                            Size
 ==============================  ==============================================
-tile die                        85.968 x 66.690 um
-tile core                       83.808 x 64.530 um
-tile utilization, routed        56.5%, against 58% (the check allows 2 points)
+tile die                        85.050 x 65.880 um (5,603.1 um2)
+tile core                       82.890 x 63.720 um
+tile utilization, routed        57.93% (3,059.8 of 5,281.8 um2), taps included
 top die (outline)               311.202 x 248.940 um, 1.2501 to 1
-channels between tiles          11.988 um across, 11.880 um up
-top region                      x 91.044 to 220.158 um, y 0 to 108.270 um
+edge strips                     16.080 um west and east of the upper rows,
+                                6.000 um beside the south row, 5.124 um north
+channels between tiles          11.934 um across, 11.880 um up
+top region                      x 91.044 to 220.158 um, y 0 to 109.872 um
 keep-out                        x 113.481 to 135.481 um, y 63.682 to 85.682 um
-memories                        y 4.860 to 38.460 um, pin channels of 10.0 um
+memories                        y 4.848 to 38.448 um, pin channels of 10.0 um
 ==============================  ==============================================
 
 6.3 Layers
@@ -212,10 +233,13 @@ the power mesh that takes the chip's bumps.
 
 The top's IR analysis feeds each rail at points on the M9 straps under a bump
 array of 50 um pitch, VDD and VSS offset by 25 um, aligned so that a bump of
-each rail lies over each memory group. Each memory counts at 3 mW (an
-estimate, since the memory has only an abstract view), so each group draws
-about 12 mW. The static IR limit of 3% per rail is shared out as 2.5% for the
-top and 0.5% for the tile.
+each rail lies over each memory group. Each memory counts at the power that
+its Liberty view gives on the sustained workload, about 5.85 mW, which is
+above the 3 mW that the requirement counts for each SRAM. A group of four
+then draws about 23 mW. The memory has only an abstract view with a typical
+corner, so the power and IR figures of the top are estimates. The static IR
+limit of 3% per rail is shared out as 0.3% for the tile, whose routed drop
+is 0.23% (VDD) and 0.21% (VSS), and 2.7% for the top.
 
 The top's grid is listed in the following table. Every pitch holds one VDD
 and one VSS strap.

@@ -38,7 +38,8 @@ TOP_SYNTH_INPUTS     := $(TOP_RTL) flow/synth.tcl flow/clock_gate_map.v flow/lib
 TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/1_synth.v $(TOP_TILE_VIEWS) $(TOP_LIBRARY) \
                         flow/nlc_top/floorplan.tcl flow/nlc_top/pdn.tcl flow/scan_replace.tcl
 TOP_PLACE_INPUTS     := $(TOP_BUILD)/2_floorplan.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) \
-                        flow/place.tcl flow/scan_stitch.tcl
+                        flow/place.tcl flow/scan_stitch.tcl flow/nlc_top/place_registers.tcl \
+                        flow/nlc_top/place_release.tcl
 TOP_CTS_INPUTS       := $(TOP_BUILD)/3_place.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) \
                         flow/cts.tcl flow/nlc_top/clock.tcl flow/nlc_top/cts_report.tcl
 TOP_ROUTE_INPUTS     := $(TOP_BUILD)/4_cts.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/route.tcl
@@ -48,7 +49,7 @@ TOP_VT_INPUTS        := $(TOP_BUILD)/5_eco2.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY)
 TOP_FINISH_INPUTS    := $(TOP_BUILD)/5_vt.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/finish.tcl
 TOP_GDS_INPUTS       := $(TOP_BUILD)/6_final.def $(TOP_TILE_VIEWS) $(TOP_TILE_GDS) flow/nlc_top/stream_gds.py
 TOP_VIEW_INPUTS      := $(TOP_BUILD)/6_final.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) \
-                        flow/nlc_top/views.tcl constraints/nlc_top.views.sdc
+                        flow/nlc_top/views.tcl constraints/nlc_top.views.sdc flow/lef_pin_windows.py
 
 # ----------------------------------------------------------------------------
 # Stage targets

@@ -11,6 +11,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use *_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
+# Registers placed ahead of the rest
+# ----------------------------------------------------------------------------
+if {[info exists place_ahead_script]} {
+    source $place_ahead_script
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains on a first placement
 # ----------------------------------------------------------------------------
 global_placement -density $place_density
@@ -20,6 +27,12 @@ source flow/scan_stitch.tcl
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density
+
+# Held areas opened to repeaters and repair, and the registers placed ahead
+# freed to make room
+if {[info exists place_release_script]} {
+    source $place_release_script
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

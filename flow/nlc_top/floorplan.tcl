@@ -123,6 +123,16 @@ if {$die_height < $tile_stack} {
 set die_height [expr {$row_height * ceil($die_height / $row_height)}]
 set die_width  [expr {$site_width * round($die_height * $die_aspect / $site_width)}]
 
+# The outline frozen with the RTL holds the tiles as long as they do not
+# grow, and is kept as it is.
+lassign $die_outline frozen_width frozen_height
+if {$die_width > $frozen_width + 1e-6 || $die_height > $frozen_height + 1e-6} {
+    error [format "the tiles need a die of %.3f x %.3f um, over the frozen %.3f x %.3f um" \
+        $die_width $die_height $frozen_width $frozen_height]
+}
+set die_width  $frozen_width
+set die_height $frozen_height
+
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

@@ -49,7 +49,10 @@ set macro_liberty [dict create \
 # ----------------------------------------------------------------------------
 # Three tile columns with two channels, and thin strips on the west, east
 # and north edges for the port registers. The die is 1.25 wide to 1 high.
+# The outline was frozen with the RTL, and the width and height that a
+# smaller tile frees go to the edge strips.
 set die_aspect         1.25
+set die_outline        {311.202 248.940}
 set channel_width      12.0
 set edge_strip         5.0
 set core_margin        0.54
@@ -140,6 +143,13 @@ set scan_known_end     {*valid_g1* *tile_x_valid* *tile_gvalid* *tile_adapt* *fi
 # ----------------------------------------------------------------------------
 set place_density      0.55
 
+# Tile pins whose registers (F1, G1, D1, B1) stand beside the tile. The
+# partial gradients go straight to the reduction in the top region.
+set tile_register_pins {x_in* x_valid_in tap_in* adapt_in gx_in* ge_in* gvalid_in y_out* y_valid_out}
+set place_ahead_script   flow/nlc_top/place_registers.tcl
+set place_release_script flow/nlc_top/place_release.tcl
+set region_margin        2.0
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -156,10 +166,12 @@ set local_reach         15.0
 set min_clone_registers 8
 set merge_reach         30.0
 
-# The memories are clocked this far ahead of the registers around them, so
-# that their 50 ps input hold comes from the clock and not from buffers. The
-# paths into them keep over 120 ps of setup at the slow corner.
-set memory_clock_lead   80.0
+# The memories are clocked this far ahead of the registers around them. The
+# lead gives part of their 50 ps input hold and hold buffers the rest, and it
+# is small enough that their clock pins stay inside the registers' skew
+# window. The tree builder's estimate falls about 20 ps short of the routed
+# lead at the slow corner.
+set memory_clock_lead   25.0
 set cts_report          flow/nlc_top/cts_report.tcl
 
 # Setup is repaired 10 ps past zero after the tree, for the routed wires.
