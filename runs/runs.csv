@@ -34,3 +34,5 @@ top-eco-9,nlc_top,4,ECO,,2.7,0.0,5.2,,0,,,top_route_4.rst
 top-eco-10,nlc_top,4,ECO,,4.7,0.0,6.1,,0,,,top_route_4.rst
 top-signoff-4,nlc_top,4,sign-off,,4.7,0.0,6.1,,0,3549.8,,top_route_4.rst
 top-signoff-5,nlc_top,4,sign-off,,4.7,0.0,6.1,,0,3549.8,,top_route_4.rst
+tile-route-4,nlc_tile,4,detailed route,23353,25.5,0.0,7.2,0,0,3059.8,57.9,tile_signoff_2.rst
+tile-signoff-2,nlc_tile,4,sign-off,23353,25.5,0.0,7.1,0,0,3035.6,57.9,tile_signoff_2.rst
