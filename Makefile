@@ -5,7 +5,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 .PHONY: all test vectors top-function tile-function tile-early top-early \
-        check-floorplan check-floorplan-fails signoff handoff clean
+        check-floorplan check-floorplan-fails signoff handoff top-picture clean
 
 all: tile-place top-place
 
@@ -97,6 +97,10 @@ handoff: tile-final top-final $(HANDOFF_SDC)
 	done; \
 	cp runs/runs.csv runs/signoff.csv $(HANDOFF)/; \
 	echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
+
+# README picture of the routed top, drawn by unit
+top-picture: build/nlc_top/6_final.odb
+	$(PYTHON_EXE) scripts/top_picture.py build/nlc_top/6_final.odb runs/top_final.png
 
 clean:
 	rm -rf build/nlc_tile build/nlc_top build/signoff build/handoff

@@ -32,9 +32,14 @@ DR-2   high      Accumulators behind the adaptation clock gate lost tap       Cl
 DR-3   high      After a hold of H cycles the next DELAY - 10 - H updates     The fill counter restarts at every held edge, so pairing          bench run hold
                  paired each error with the samples of a word H cycles        resumes only with words loaded after the hold
                  earlier.                                                     (interface, 6.4).
-DR-4   high      Six memories in one row at 3 mW each drew about              Two memory groups, each under a bump of each rail; bump map       signoff ir at both levels with the bump
-                 6.6 W/mm2 and the top's drop read 2.8% to 4.5% between       stated; the limit is split 2.5% top and 0.5% tile.                map; the IR split check
-                 bumps.
+DR-4   high      Six memories in one row at 3 mW each drew about 6.6 W/mm2    Two memory groups, each under a bump of each rail, and the bump   signoff ir at both levels with the bump
+                 and the top's drop read 2.8% to 4.5% between bumps.          map stated. After the first full pass the 3% per rail is split    map (tile_signoff_1, top_ir_recount). IR
+                                                                              0.3% tile and 2.7% top, since the tile's own drop is 0.23% (VDD)  split check: make check-ir-split
+                                                                              and 0.21% (VSS). Each memory counts at its Liberty power on the
+                                                                              workload, about 5.85 mW, which is above the 3 mW that the
+                                                                              requirement counts. power.macro_mw is no longer set, because
+                                                                              sign-off would add it to that figure. SRAM-based power and IR
+                                                                              figures are estimates.
 DR-5   medium    A 10-bit tap written as two bytes was applied torn           The low byte waits in the ring domain and the high-byte write     bench run tap_update
                  (0x0FF to 0x100 passed through 0x1FF) and read back torn.    carries the whole tap. A low-byte read latches the high bits
                                                                               (interface, 7.5, 7.7).
@@ -67,9 +72,10 @@ SR-1   high      During a long hold, a write to tap 0 and then to tap 1 at    Ea
                  the legal spacing: one register could not hold both, and     domain. The write is acknowledged when taken and applied at
                  an acknowledge that waited for the hold refused the          the first edge that is not held (interface, 7.6).
                  second.
-SR-2   high      Adaptation turned on with the buffer full and err_valid      The fill counter also restarts when ADAPT rises, so no lane                                                                                     bench run dr2_adapt
-                 high sent stale memory data and errors to the                valid is raised before DELAY fresh words have passed
-                 accumulators before the gradient clock gates had opened.     (interface, 6.4).
+SR-2   high      Adaptation turned on with the buffer full and err_valid      The fill counter also restarts when ADAPT rises, so no lane       bench run dr2_adapt, which turns
+                 high sent stale memory data and errors to the accumulators   valid is raised before DELAY fresh words have passed (interface,  adaptation on after a long pause with the
+                 before the gradient clock gates had opened.                  6.4).                                                             buffer full and err_valid high, and checks
+                                                                                                                                                that no tap moves for DELAY words
 SR-3   medium    A ring reset in mid-frame upstream left the next slice       The master sends a marker in byte 3 and a write executes only     bench run ring_reset
                  taking its data lines as the data byte, so a truncated       when it arrives. A slice in ring reset drives zeros for at
                  write changed a register.                                    least four cycles (interface, 7.1, 8.2).
@@ -77,3 +83,32 @@ SR-4   medium    After a ring-only reset, CTRL, STEP and DELAY read back      Th
                  their reset values while the slice kept adapting with the    the smp_clk domain, and reads report not ready until then
                  values in force.                                             (interface, 7.7).
 =====  ========  ===========================================================  ================================================================  ==========================================
+
+3 Review of the closure changes
+===============================
+
+The changes made to the plan after the first full pass (planned size, memory
+power and the IR split, the skew figure, the tile outline and the placement
+of the top region) were reviewed against the budgets in the same way, and the
+findings, each fixed in the plan, are listed in the following table.
+
+=====  ========  ===========================================================  ================================================================  ==========================================
+ID     Severity  Failing case                                                 Fix                                                               Test or run
+=====  ========  ===========================================================  ================================================================  ==========================================
+CR-1   medium    Blocking the channels during global placement also pushes    The per-tile registers F1, G1, D1 and B1 and their clock gates    floorplan check, distance of each per-tile
+                 the per-tile registers out of them. Tile 6's D1 and B1       are placed beside their tile's pins and fixed first, and P0, P9   register to its tile's pins (make
+                 registers would stand about 67 um from its south-edge pins,  and E0 in the edge strips. Only then is the rest of the top's     top-check). Tile port budgets in the top's
+                 on the far side of a tile, which breaks the outside budget   logic held to the top region, selected by instance.               timing (make signoff)
+                 of 350 ps. The check of the channels' contents would still
+                 pass.
+CR-2   low       At the routed cell area of 3,055.5 um2, the lower edge of a  The tile's die goal is 5,640 um2, and the band is 58.0% within    floorplan check, utilization band (make
+                 57.5% to 58.5% utilization band needs a die of 5,636 um2,    half a point.                                                     tile-check-final). Tile sign-off goal
+                 which a die goal of 5,620 um2 does not admit.                                                                                  die_area_um2 (make signoff)
+CR-3   low       Counting every smp_clk clock pin takes in the tiles' own     The skew figure counts the clock pins of registers and memories   skew figure of the flat timing check (make
+                 clock pins (263 to 280 ps) and the pins of the clock gates,  only, flat across both levels.                                    check-flat-timing)
+                 and gives a spread of 223 ps that measures nothing.
+=====  ========  ===========================================================  ================================================================  ==========================================
+
+None of the changes eases a requirement. The memories at their Liberty power
+count for more than the requirement's 3 mW, the two shares of the IR limit
+still add to 3% per rail, and the skew figure now takes in the memories.

@@ -802,12 +802,13 @@ def check_tile_registers(layout, masters, target, tiles, results):
 
     def copies_near(net, skip, depth):
         found = []
-        for component, _ in layout["nets"][net]:
+        for component, pin in layout["nets"][net]:
             if component in skip or component not in layout["components"]:
                 continue
             if any(copy.search(plain(component)) for copy in copies):
-                found.append(component)
-            elif depth and layout["components"][component]["master"] != target["tile_master"]:
+                if pin in ("D", "Q", "QN"):
+                    found.append(component)
+            elif depth and "CLK" not in masters.get(layout["components"][component]["master"], {}).get("pins", {"CLK": ""}):
                 for other in nets_of.get(component, []):
                     if other != net and len(layout["nets"][other]) <= 3:
                         found += copies_near(other, skip | {component}, depth - 1)
