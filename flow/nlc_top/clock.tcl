@@ -465,6 +465,7 @@ proc pin_parts {pins} {
 }
 
 set split_report {}
+set split_copies [dict create]
 set split_index 0
 foreach net [$clock_block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -508,6 +509,7 @@ foreach net [$clock_block getNets] {
         $copy_net setSigType CLOCK
         [$copy findITerm A] connect [[$buffer findITerm A] getNet]
         [$copy findITerm Y] connect $copy_net
+        dict lappend split_copies [$buffer getName] [$copy findITerm A]
         foreach iterm $part {
             $iterm disconnect
             $iterm connect $copy_net
@@ -617,9 +619,25 @@ proc add_delay_stage {input} {
         set cell $::branch_buffer
         set near [[$input getNet] getFirstOutput]
     }
+    # A leaf buffer's copies from the span cut share its stages, or their
+    # registers stay early by every stage in front of the buffer.
+    # A repeater may stand between the net and a copy, and then the
+    # repeater's input is the load.
+    set loads [list [sta_pin $input]]
+    if {[dict exists $::split_copies [$inst getName]]} {
+        foreach copy_input [dict get $::split_copies [$inst getName]] {
+            for {set depth 0} {$depth < 4 && [$copy_input getNet] ne [$input getNet]} {incr depth} {
+                set copy_input [[[$copy_input getNet] getFirstOutput] getInst]
+                set copy_input [$copy_input findITerm A]
+            }
+            if {[$copy_input getNet] eq [$input getNet]} {
+                lappend loads [sta_pin $copy_input]
+            }
+        }
+    }
     lassign [iterm_centre $near] x y
     incr ::delay_index
-    insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $input]] \
+    insert_buffer -buffer_cell $cell -load_pins $loads \
         -buffer_name ${::clock_port}_delay_$::delay_index -net_name ${::clock_port}_delay \
         -location [list $x $y]
     set stage [[[$input getNet] getFirstOutput] getInst]
