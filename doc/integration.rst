@@ -22,10 +22,23 @@ Liberty       nlc_top_{ss,tt,ff}.lib                       nlc_tile_{ss,tt,ff}.l
 netlist       nlc_top.v                                    nlc_tile.v
 parasitics    nlc_top_{ss,tt,ff}.spef                      nlc_tile_{ss,tt,ff}.spef
 constraints   nlc_top.func.sdc, nlc_top.shift.sdc          nlc_tile.func.sdc, nlc_tile.shift.sdc
+run record    runs.csv, signoff.csv                        (shared)
 ============  ===========================================  =================================
 
-Power and IR figures rest on a memory model with an abstract, typical-only
-view at 3 mW a memory, so they are estimates.
+The abstracts block every routing layer that the block uses over the whole
+die, except for a window at each signal pin that reaches the die edge on the
+pin's own layer. The power pins are the tile's M5 straps and the top's M9
+mesh.
+
+The constraints are written from the final layout with every value
+resolved, and read no other file. Each port delay is the budget of section
+4, counted from the clock arrival at the register clock pin that
+``-reference_pin`` names. That register is the one whose arrival lies
+nearest the mean over the block's registers of that clock.
+
+The power and IR figures rest on a memory model with an abstract view and a
+typical corner only, in which each memory draws about 5.85 mW on the
+sustained workload, so they are estimates.
 
 2 Neighbours
 ============
@@ -104,5 +117,5 @@ south to north, with VDD and VSS alternating every 6.25 um.
 The block requires a bump array of 50 um pitch on each rail, with the VDD and
 VSS arrays offset by 25 um and aligned so that a bump of each rail lies over
 each of the two memory groups. The static IR drop of the top level was
-analysed with that bump map, and its limit is 2.5% of the supply, on top of
-0.5% inside each tile.
+analysed with that bump map, and its limit is 2.7% of the supply, on top of
+0.3% inside each tile, so that the two add to at most 3% per rail.
