@@ -67,6 +67,7 @@
       "+test=dr1_phase",
       "+test=dr2_adapt",
       "+test=ring_spacing",
+      "+test=write_spacing",
       "+test=extremes"
     ]
   },

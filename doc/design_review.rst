@@ -43,9 +43,10 @@ DR-4   high      Six memories in one row at 3 mW each drew about 6.6 W/mm2    Tw
 DR-5   medium    A 10-bit tap written as two bytes was applied torn           The low byte waits in the ring domain and the high-byte write     bench run tap_update
                  (0x0FF to 0x100 passed through 0x1FF) and read back torn.    carries the whole tap. A low-byte read latches the high bits
                                                                               (interface, 7.5, 7.7).
-DR-6   medium    A write in the frame after another was taken or refused      The least spacing is 12 ring_clk cycles, at which every write     bench run ring_spacing
-                 depending on the phase between the clocks.                   is taken. Sooner writes may be refused and say so in the
-                                                                              status byte (interface, 7.5).
+DR-6   medium    A write in the frame after another was taken or refused      The datasheet gives the outcome of each spacing, the same at      bench runs ring_spacing and
+                 depending on the phase between the clocks.                   every phase: a write 4 to 6 ring_clk cycles after a handshake     write_spacing (spacings 6 to 12 at
+                                                                              write is refused and says so in the status byte, from 7 on it is  eight phases)
+                                                                              taken. The ring master keeps 12 (interface, 7.5).
 DR-7   medium    Reading STEP in the frame after writing it returned the      An accepted write updates the ring-side copy of CTRL, STEP or     bench run ring_spacing
                  old value.                                                   DELAY at once (interface, 7.7).
 DR-8   medium    A write lost to an smp reset that began with its status      The smp reset is synchronized into ring_clk, lasts at least       bench runs reset_smp, reset_both;

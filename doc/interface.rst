@@ -486,11 +486,44 @@ TAPm_LO    is held in the ring domain until the high byte of that tap
 TAPm_HI    starts a write handshake that carries the whole 10-bit tap
 =========  ==================================================================
 
-The least spacing at which every write is taken is 12 ring_clk cycles
-(three frames) between the byte 3 of one write and the byte 3 of the next
-write that starts a handshake. A write that comes sooner may be refused,
-depending on the phase between the clocks. TAPm_LO and STATUS writes start
-no handshake but are refused in the same cases.
+A write that starts a handshake keeps the ring side busy for six ring_clk
+edges after its byte 3. The smp_clk domain changes the acknowledge at the
+third smp_clk edge after each edge of the request, 1.9 to 2.8 ns after it,
+or at most 3.8 ns after it when the first synchronizer flip-flop resolves
+one cycle late. This is always less than one ring_clk cycle, so each edge of
+the acknowledge is first sampled at the ring_clk edge after the one that
+changed the request, whatever the phase between the clocks. The handshake of
+a write whose byte 3 arrives at ring_clk edge b runs as listed in the
+following table.
+
+=========  ==============================================================
+Edge       Write handshake
+=========  ==============================================================
+b          write accepted, request raised, busy set
+b+2        acknowledge seen high
+b+3        request lowered
+b+5        acknowledge seen low
+b+6        busy cleared
+=========  ==============================================================
+
+The outcome of a second write depends only on the spacing from the byte 3
+of the handshake write before it to its own byte 3, as listed in the
+following table. It is the same at every phase between the clocks, and
+holds while SMP_RESET is not seen and the copies have been refreshed.
+
+==========  ============  ======  =============  =========
+Spacing     Second write  Status  WRITE_REFUSED  Register
+==========  ============  ======  =============  =========
+4 to 6      refused       10      set            unchanged
+7 to 11     accepted      01      unchanged      written
+12 or more  accepted      01      unchanged      written
+==========  ============  ======  =============  =========
+
+The least spacing at which every write is taken is therefore 7 ring_clk
+cycles. The ring master keeps 12 (integration notes, section 2.3), which
+leaves five cycles in hand. TAPm_LO and STATUS writes start no handshake,
+so they delay no later write, but as second writes they are refused in the
+same cases.
 
 7.6 Applying a write in the smp_clk domain
 ------------------------------------------

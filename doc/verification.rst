@@ -120,55 +120,67 @@ runs from the repository root with ``+test=NAME +period_ns=0.941`` and
 ======
 
 The runs are listed in the following table, with the review findings that
-each covers. Each run takes 25 to 70 ms in Verilator, and the eleven runs
-together take 0.66 s of simulation in the sign-off bench check.
+each covers. Each run takes 22 to 65 ms in Verilator, and the twelve runs
+together take 0.37 s of simulation in the sign-off bench check.
 
-============  ======  ==================================================================  ==========
-Run           Cycles  Shows                                                               Review
-============  ======  ==================================================================  ==========
-workload      3,000   in_valid high in every cycle, taps written and adapting towards a
-                      second tap set, DELAY 150, STEP 5, passing frames, register reads,
-                      both figures, switching activity for power
-tap_update    3,000   six tap writes, each changing all 32 outputs at one word, tap 2     DR-5
-                      written 0x0FF then 0x100 with no torn value on any output, both
-                      bytes read back, a low-byte read latching the high bits, a
-                      negative tap read sign-extended
-hold          3,932   holds of 1, 2, 3, 7 and 40 cycles and two one-cycle holds at        DR-3
-                      DELAY 120, holds of 1, 4, 30 and 90 cycles with in_valid gaps at
-                      DELAY 250, all during adaptation
-hold_writes   2,360   writes to tap 0 and tap 1 at the least spacing and a STEP write     SR-1
-                      in one hold of 175 cycles, two writes to one tap in another hold,
-                      all applied at the first edge after the hold
-reset_smp     4,462   two resets of 16 cycles in mid-traffic, the first asserted during   DR-8
-                      a hold, one with a STATUS read and one with a refused write while
-                      it acts, then smp_rst_n asserted in each of 28 consecutive
-                      smp_clk cycles of a write's crossing, STATUS read and cleared
-                      after each, first word taken at edge b+3
-ring_reset    4,090   ring_rst_n for 4 cycles in the middle of a passing frame, a frame   DR-8,
-                      at ring edge b+2, CTRL, STEP and DELAY read back as in force,       SR-3, SR-4
-                      a frame cut short upstream executing nothing, ring_rst_n in each
-                      ring cycle around a tap write's crossing with the tap read back
-reset_both    4,809   both resets together and shifted by -2 and +3 ring cycles after     DR-8
-                      random traffic, the first accesses after each, three smp_clk
-                      resets falling after the first refresh that follows a ring reset
-                      was taken, with DELAY, CTRL and STEP read from that refresh,
-                      both resets with test_mode high
-dr1_phase     3,863   in_valid gaps, holds and an smp reset during adaptation, with the   DR-1
-                      taps read back in a quiet period after each
-dr2_adapt     4,000   taps loaded and read back with adaptation off, adaptation turned    DR-2, SR-2
-                      off and on after pauses of 12 to 150 ring cycles, the last after
-                      a long pause with the buffer full and err_valid high, then off
-                      and on within one hold with gradients in flight
-ring_spacing  5,496   CTRL, STEP and DELAY written and read in the next frame with        DR-6, DR-7
-                      clamped values at points spread over the refresh cycle, 48 writes
-                      at 12 ring cycles spread over the clock phase, a write one frame
-                      sooner refused and recorded, unknown registers (also during a
-                      handshake), frames without marker, a frame restarted by a frame
-                      bit
-extremes      3,414   full-scale and constant input words, taps at 511 and -512, output
-                      and accumulator saturation, STEP 4 and 15, STEP, DELAY and CTRL
-                      values out of range
-============  ======  ==================================================================  ==========
+=============  ======  ==================================================================  ==========
+Run            Cycles  Shows                                                               Review
+=============  ======  ==================================================================  ==========
+workload       3,000   in_valid high in every cycle, taps written and adapting towards a
+                       second tap set, DELAY 150, STEP 5, passing frames, register reads,
+                       both figures, switching activity for power
+tap_update     3,000   six tap writes, each changing all 32 outputs at one word, tap 2     DR-5
+                       written 0x0FF then 0x100 with no torn value on any output, both
+                       bytes read back, a low-byte read latching the high bits, a
+                       negative tap read sign-extended
+hold           3,932   holds of 1, 2, 3, 7 and 40 cycles and two one-cycle holds at        DR-3
+                       DELAY 120, holds of 1, 4, 30 and 90 cycles with in_valid gaps at
+                       DELAY 250, all during adaptation
+hold_writes    2,360   writes to tap 0 and tap 1 at the least spacing and a STEP write     SR-1
+                       in one hold of 175 cycles, two writes to one tap in another hold,
+                       all applied at the first edge after the hold
+reset_smp      4,462   two resets of 16 cycles in mid-traffic, the first asserted during   DR-8
+                       a hold, one with a STATUS read and one with a refused write while
+                       it acts, then smp_rst_n asserted in each of 28 consecutive
+                       smp_clk cycles of a write's crossing, STATUS read and cleared
+                       after each, first word taken at edge b+3
+ring_reset     4,090   ring_rst_n for 4 cycles in the middle of a passing frame, a frame   DR-8,
+                       at ring edge b+2, CTRL, STEP and DELAY read back as in force,       SR-3, SR-4
+                       a frame cut short upstream executing nothing, ring_rst_n in each
+                       ring cycle around a tap write's crossing with the tap read back
+reset_both     4,809   both resets together and shifted by -2 and +3 ring cycles after     DR-8
+                       random traffic, the first accesses after each, three smp_clk
+                       resets falling after the first refresh that follows a ring reset
+                       was taken, with DELAY, CTRL and STEP read from that refresh,
+                       both resets with test_mode high
+dr1_phase      3,863   in_valid gaps, holds and an smp reset during adaptation, with the   DR-1
+                       taps read back in a quiet period after each
+dr2_adapt      4,000   taps loaded and read back with adaptation off, adaptation turned    DR-2, SR-2
+                       off and on after pauses of 12 to 150 ring cycles, the last after
+                       a long pause with the buffer full and err_valid high, then off
+                       and on within one hold with gradients in flight
+ring_spacing   5,496   CTRL, STEP and DELAY written and read in the next frame with        DR-6, DR-7
+                       clamped values at points spread over the refresh cycle, 48 writes
+                       at 12 ring cycles spread over the clock phase, a write one frame
+                       sooner refused and recorded, unknown registers (also during a
+                       handshake), frames without marker, a frame restarted by a frame
+                       bit
+write_spacing  6,298   a DELAY write, then a STEP write 6 to 12 ring cycles after it,      DR-6
+                       each spacing from a byte 3 in each eighth of the smp_clk period
+                       (56 pairs), STEP and DELAY read back after each pair, STATUS read
+                       and WRITE_REFUSED cleared after each refused write, then a ring
+                       reset after which the first refresh returns STEP and DELAY from
+                       the smp_clk domain
+extremes       3,414   full-scale and constant input words, taps at 511 and -512, output
+                       and accumulator saturation, STEP 4 and 15, STEP, DELAY and CTRL
+                       values out of range
+=============  ======  ==================================================================  ==========
+
+In write_spacing the expected outcome of each second write comes from the
+spacing table of the interface datasheet (section 7.5): accepted from 7 ring
+cycles on and refused below, at every phase. The generator checks the
+model's status byte, read-back values and applied writes against that rule
+and refuses to write the case if one differs.
 
 Findings DR-4, DR-9 and DR-10 concern the floorplan, the power grid and the
 first synthesis, and are covered by those runs rather than by the testbench.
@@ -186,8 +198,6 @@ stimulus.
 Point                          Reading of the model                        Alternative replayed
 =============================  ==========================================  ==========================================
 acknowledge in smp_clk reset   cleared                                     kept until the request falls
-end of a write handshake       ring side free at the edge after it sees    five ring_clk cycles later, so that the
-                               the acknowledge low (7 ring_clk cycles)     least spacing is 12
 refresh                        starts at the edge at which the request     three more idle ring_clk cycles between
                                is low and the acknowledge is seen low      refreshes
                                (6 ring_clk cycles)
@@ -224,10 +234,12 @@ with the runs of section 2::
 
     signoff run signoff/nlc_top.toml --only mutants,coverage --out build/signoff_mut_top
 
-The first measurement at depth 4 left the survivors in the following table.
-The four that a test can reach were answered by the additions to the runs
-named there. The other three change no output, for the reasons given, and
-the proof of the sign-off command did not finish on them within its time.
+4.1 Survivors answered by tests
+-------------------------------
+
+The first measurement at depth 4 left seven survivors. The four that a test
+can reach were answered by the additions to the runs listed in the
+following table.
 
 =========  ===============================================  ================================================
 Mutant     Change                                           Answer
@@ -241,20 +253,78 @@ Mutant     Change                                           Answer
                                                             1 at the first edge in reset
 102        the reset register of tile 3 stuck at 0          reset_smp, the same reset, at which tile 3
                                                             would hold while the other tiles load
-3          bit 0 of a second-order product stuck at 1       no test, since (p + 64) >>> 7 is the same for
-           before the rounding add                          an even p and for p + 1
-28 (29)    bit 2 of the rounded t30 or t31 regressor        no test, since the rounded third-order values
-           stuck at 1 in the saturation compare only        lie in -127 to 126 and the forced bit never
-                                                            lifts one above 127
-15         read enable of one delay-buffer memory stuck     no test, since the extra reads fall at held
-           at 1                                             edges, in reset, with ADAPT 0 or in the bank
-                                                            that is not selected, and the fill counter
-                                                            restarts after each of the first three, so no
-                                                            such data reaches a valid gradient
 =========  ===============================================  ================================================
 
-Mutant 28 is drawn as number 29 after the change that forms the step shift in
-R4. The final figures are listed in the following table.
+4.2 Survivors proved equivalent
+-------------------------------
+
+The other three change no output, and the proof of the sign-off command does
+not finish on them within its time on the whole design. Each is proved
+equivalent on the unit that holds it, by a miter of the unit and a copy with
+the mutation applied by a patch in formal/. Both copies start from zeros, as
+in the sign-off command's own proof, and every input is free unless stated.
+Yosys merges the registers that the two copies share, and the prover works on
+the rest. The mutants and their proofs are listed in the following table.
+
+======  ====================================  ========================================  ======================
+Mutant  Unit and change                       Why no output changes                     Proof
+======  ====================================  ========================================  ======================
+3       nlc_corrector of tile 1, sample 0:    The rounding add of 64 carries into bit   corrector.sby,
+        bit 0 of x[n] x[n-1] stuck at 1       7 only through bit 6, so bits 0 to 5 of   abc pdr, PASS
+        before the rounding add               the product never reach t21.
+29      nlc_grad_lane of tile 1: bit 2 of     Setting bit 2 of a value from 0 to 127    grad_lane.sby,
+        the scaled t31 stuck at 1 in the      keeps it below 128, and a negative value  smtbmc z3,
+        saturation compare only               stays negative, so the compare with 127   k-induction, PASS
+                                              gives the same answer for every value.
+15      nlc_delay_buffer: read enable of the  A D1 load with its lane valid needs the   delay_buffer.sby,
+        bank 1, column 3 memory stuck at 1    fill counter above 0, so the edge before  smtbmc z3,
+                                              it was counted with ADAPT 1 and was a     k-induction, PASS
+                                              read in both copies. The extra reads
+                                              fall at other edges.
+======  ====================================  ========================================  ======================
+
+For mutant 3 the proof closes in Yosys's optimization before the prover
+starts, because the add is cut down to bits 6 and up of the product and the
+two T1 registers then have one input. The miters of mutants 3 and 29 also
+compare the mutated register itself, because the outputs alone are not
+inductive. The gradient clock gate, for example, can hold a differing U2
+register for any number of edges. The clock gates are turned into enables
+(formalff -declockgate) after a check that no latch is left.
+
+For mutant 15, tile_gx of a tile must agree only at the edges at which its
+tile_gvalid is high, because a gradient sample reaches the accumulators only
+with the lane valid loaded with it (interface datasheet, sections 6.4 and
+6.5). filled, tile_ge and tile_gvalid agree at every edge. The proof assumes
+the following of the inputs and the memories.
+
+* CTRL.ADAPT rises only at an edge at which fill_restart is 1, as nlc_config
+  applies a CTRL write (interface datasheet, section 6.4).
+* scan_en is 0. With scan_en high the lane clock gates open at held edges
+  and the extra read data reaches D1. This is the case that the sign-off
+  command sets aside for clock-gate test pins.
+* Each memory returns a free word at every read, and the two copies of one
+  memory return the same word when both read at one edge. The proof shows
+  that both copies drive the same write pins at every edge, and the same
+  read address whenever the original reads, so the two memories always
+  hold the same words.
+
+Left out is which word a read returns. The proof holds for any memory
+contents, so the delay itself is not checked here. The registers of the
+unit outside the mutation are compared as well, as lemmas of the induction.
+
+``make formal`` applies the patches to copies under build/formal (FORMAL_BUILD
+moves it) and runs the three proofs, each in under 20 s. It then runs the
+same miters on three patches in tests/cases that are not equivalent: bit 6
+of the product stuck at 1, bit 7 of the compare stuck at 1, and the read
+enable stuck at 0. Each must end in FAIL with a counterexample, which all
+three do at step 1. The target fails when a proof is not PASS or a bad case
+is not FAIL, so a time-out (600 s) or an undecided induction fails it too.
+
+4.3 Figures
+-----------
+
+The figures of the last measurement, with the twelve runs of section 2, are
+listed in the following table.
 
 ========================  ==========  ===========================================
 Figure                    Bar         Measured
@@ -265,7 +335,8 @@ line coverage             90 %        100 % (480 of 480)
 branch coverage           90 %        100 % (198 of 198)
 ========================  ==========  ===========================================
 
-The survivors of the final measurement are 3, 15 and 29.
+The sign-off command still counts 3, 15 and 29 as survivors, since its own
+proof does not decide them. Each is answered by its proof in section 4.2.
 
 5 Not covered
 =============

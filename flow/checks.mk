@@ -142,3 +142,38 @@ check-lef-fails:
 	    grep -q -- "FAIL  $$miss" $(CHECKS_BUILD)/lef_pins_bad.log || \
 	        { echo "lef_pins_bad: no line 'FAIL  $$miss'"; exit 1; }; \
 	done
+
+# ============================================================================
+# Formal proofs of the surviving mutants
+# ============================================================================
+# Each proof patches a copy of one unit with its mutant and proves the miter
+# of original and copy. The same miters must fail on the patches in
+# tests/cases, which are not equivalent. A proof that is not PASS, or a bad
+# case that ends in anything but FAIL, fails the target.
+FORMAL_BUILD  ?= build/formal
+FORMAL_PROOFS := corrector:nlc_corrector:mutant_3 \
+                 grad_lane:nlc_grad_lane:mutant_29 \
+                 delay_buffer:nlc_delay_buffer:mutant_15
+
+.PHONY: formal
+
+formal:
+	@status=0; mkdir -p $(FORMAL_BUILD)/bad; \
+	for proof in $(FORMAL_PROOFS); do \
+	    IFS=: read name unit mutant <<< "$$proof"; \
+	    cp rtl/$$unit.sv $(FORMAL_BUILD)/$${unit}_mutant.sv; \
+	    patch -s $(FORMAL_BUILD)/$${unit}_mutant.sv formal/$$mutant.patch || exit 1; \
+	    FORMAL_BUILD=$(FORMAL_BUILD) sby -f -d $(FORMAL_BUILD)/$$name formal/$$name.sby prove \
+	        > $(FORMAL_BUILD)/$$name.log 2>&1; \
+	    verdict=$$(cut -d' ' -f1 $(FORMAL_BUILD)/$$name/status 2>/dev/null); \
+	    if [ "$$verdict" = PASS ]; then echo "PASS  $$name  $$mutant"; \
+	    else echo "FAIL  $$name  $$mutant: $${verdict:-no status}"; status=1; fi; \
+	    cp rtl/$$unit.sv $(FORMAL_BUILD)/bad/$${unit}_mutant.sv; \
+	    patch -s $(FORMAL_BUILD)/bad/$${unit}_mutant.sv tests/cases/formal_bad_$$name.patch || exit 1; \
+	    FORMAL_BUILD=$(FORMAL_BUILD)/bad sby -f -d $(FORMAL_BUILD)/bad/$$name formal/$$name.sby bad \
+	        > $(FORMAL_BUILD)/bad/$$name.log 2>&1; \
+	    verdict=$$(cut -d' ' -f1 $(FORMAL_BUILD)/bad/$$name/status 2>/dev/null); \
+	    if [ "$$verdict" = FAIL ]; then echo "PASS  $$name  bad case ended in FAIL, as expected"; \
+	    else echo "FAIL  $$name  bad case: $${verdict:-no status}, expected FAIL"; status=1; fi; \
+	done; \
+	exit $$status

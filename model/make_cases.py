@@ -422,7 +422,7 @@ class Case:
         codes = {}
         for event in self.ring_log("ring_write"):
             codes[event[4]] = codes.get(event[4], 0) + 1
-        return (f"{self.name:<12} smp {self.smp_cycles:5d}  ring {self.ring_cycles:4d}  "
+        return (f"{self.name:<13} smp {self.smp_cycles:5d}  ring {self.ring_cycles:4d}  "
                 f"writes ok/refused/none {codes.get(1, 0)}/{codes.get(2, 0)}/{codes.get(3, 0)}  "
                 f"reads {len(self.reads())}  taken {len(self.ring_log('write'))}")
 
@@ -1098,6 +1098,93 @@ def case_ring_spacing():
     return case
 
 
+def spacing_code(spacing):
+    """Status code of a write whose byte 3 follows that of a handshake write
+    by spacing ring_clk cycles (interface datasheet, section 7.5)."""
+    return 1 if spacing >= 7 else 2
+
+
+def case_write_spacing():
+    case = Case("write_spacing", 0x5EED000C, 1500, 7000)
+    smp_release, ready = start_up(case)
+    case.set_smp(smp_release, case.smp_cycles, valid=True, errors="zero")
+    spacings = (6, 7, 8, 9, 10, 11, 12)
+    bins = 8
+
+    def bin_of(ring_edge):
+        return (case.ring_time(ring_edge) - SMP_FIRST_RISE) % SMP_PERIOD * bins // SMP_PERIOD
+
+    # A DELAY write, then a STEP write after each spacing, from a byte 3 in
+    # each eighth of the smp_clk period. Both registers are read back after.
+    needed = {(spacing, phase) for spacing in spacings for phase in range(bins)}
+    pairs = []
+    step, delay = 8, 120
+    edge = ready
+    while needed:
+        for start in range(edge, edge + 4):
+            choices = [spacing for spacing in spacings if (spacing, bin_of(start)) in needed]
+            if choices:
+                break
+        else:
+            edge += 4
+            continue
+        spacing = choices[0]
+        needed.discard((spacing, bin_of(start)))
+        delay = 120 + (delay - 120 + 37) % 131
+        new_step = 4 + (step - 4 + 5) % 12
+        code = spacing_code(spacing)
+        case.write(start, ADDRESS_DELAY, delay)
+        case.write(start + spacing, ADDRESS_STEP, new_step)
+        if code == 1:
+            step = new_step
+        edge = start + spacing
+        case.read(edge + 4, ADDRESS_STEP)
+        case.read(edge + 8, ADDRESS_DELAY)
+        edge += 12
+        status = None
+        if code != 1:
+            status = edge
+            case.read(edge, ADDRESS_STATUS)
+            case.write(edge + 4, ADDRESS_STATUS, 0x04)
+            edge += 8
+        pairs.append((start, spacing, code, step, delay, status))
+    case.read(edge, ADDRESS_STATUS)
+    final_status = edge
+
+    # a ring reset, after which the first refresh reads STEP and DELAY from
+    # the smp_clk domain
+    release = case.reset_ring(edge + 4)
+    case.read(release + 30, ADDRESS_STEP)
+    case.read(release + 34, ADDRESS_DELAY)
+    applied = release + 30
+    case.trim(release + 40)
+    case.idle_bytes(ready, case.ring_cycles)
+    case.run()
+
+    # outcome of every write against the datasheet's rule
+    expected_takes = []
+    for start, spacing, code, step, delay, status in pairs:
+        case.expect(case.write_code(start) == 1, f"DELAY write at {start} refused")
+        case.expect(case.write_code(start + spacing) == code,
+                    f"STEP write {spacing} after ring edge {start}: code {case.write_code(start + spacing)}")
+        case.expect(case.read_value(start + spacing + 4) == (step, 1), f"STEP read after ring edge {start}")
+        case.expect(case.read_value(start + spacing + 8) == (delay, 1), f"DELAY read after ring edge {start}")
+        if status is not None:
+            case.expect(case.read_value(status)[0] & 0x04 == 0x04, f"WRITE_REFUSED after ring edge {start}")
+        expected_takes.append((ADDRESS_DELAY, delay))
+        if code == 1:
+            expected_takes.append((ADDRESS_STEP, step))
+    case.expect(case.read_value(final_status)[0] & 0x04 == 0, "WRITE_REFUSED set by a taken write")
+    case.expect(case.read_value(applied) == (step, 1) and case.read_value(applied + 4) == (delay, 1),
+                "STEP and DELAY in the smp_clk domain")
+    takes = [(event[2], event[3]) for event in case.events
+             if event[0] == "write" and event[1] >= case.smp_after_ring(pairs[0][0])]
+    case.expect(takes == expected_takes, "writes applied in the smp_clk domain")
+    case.notes.append(f"{len(pairs)} pairs, spacings {spacings[0]} to {spacings[-1]} "
+                      f"in each of {bins} phase bins")
+    return case
+
+
 def case_extremes():
     case = Case("extremes", 0x5EED000A, 3777, 6000)
     smp_release, ready = start_up(case)
@@ -1174,6 +1261,7 @@ CASES = {
     "dr1_phase": case_dr1_phase,
     "dr2_adapt": case_dr2_adapt,
     "ring_spacing": case_ring_spacing,
+    "write_spacing": case_write_spacing,
     "extremes": case_extremes,
 }
 

@@ -41,7 +41,6 @@ RING_OFFSET      = 2
 IDLE             = 0
 REQUEST          = 1
 WAIT_LOW         = 2
-HOLD_OFF         = 3
 
 
 # ============================================================================
@@ -174,7 +173,6 @@ class Reading:
 
     def __init__(self, **settings):
         self.acknowledge_reset  = True
-        self.write_hold_off     = 0
         self.refresh_gap        = 0
         self.snapshot_after     = False
         for name, value in settings.items():
@@ -188,7 +186,6 @@ class Reading:
 
 ALTERNATIVE_READINGS = [
     Reading(acknowledge_reset=False),
-    Reading(write_hold_off=5),
     Reading(refresh_gap=3),
     Reading(snapshot_after=True),
 ]
@@ -327,7 +324,6 @@ class NlcTop:
         self.write_request     = bit()
         self.write_address     = number(7)
         self.write_data        = number(10)
-        self.hold_off_count    = 0
         self.refresh_request   = bit()
         self.refresh_gap_count = 0
         self.ready             = bit()
@@ -588,7 +584,6 @@ class NlcTop:
             self.addressed = False
             self.write_state = IDLE
             self.write_request = False
-            self.hold_off_count = 0
             self.refresh_request = False
             self.refresh_gap_count = 0
             self.ready = False
@@ -651,14 +646,6 @@ class NlcTop:
                 self.write_request = False
         elif self.write_state == WAIT_LOW:
             if not write_ack:
-                if reading.write_hold_off:
-                    self.write_state = HOLD_OFF
-                    self.hold_off_count = reading.write_hold_off
-                else:
-                    self.write_state = IDLE
-        elif self.write_state == HOLD_OFF:
-            self.hold_off_count -= 1
-            if self.hold_off_count <= 0:
                 self.write_state = IDLE
 
         # refresh handshake
