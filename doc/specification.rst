@@ -265,9 +265,10 @@ least one whole M9 strap of its rail wherever the array stands, since each
 rail's straps repeat every 12.5 um.
 
 LVT is the base flavour. SLVT is used on critical paths, and at the top's
-last ECO stage on the drivers of long nets whose slew would otherwise exceed
-the limit, at most 28% of the cells over the whole design, and RVT may
-recover leakage.
+last ECO stages on the drivers of long nets whose slew would otherwise exceed
+the limit and on the delay stages of a port register that the routed clock
+tree left late. It stays at most 28% of the cells over the whole design, and
+RVT may recover leakage.
 
 8 Tile port budgets
 ===================

@@ -46,7 +46,8 @@ TOP_ROUTE_INPUTS     := $(TOP_BUILD)/4_cts.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) 
 TOP_ECO_INPUTS       := $(TOP_BUILD)/5_route.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/names.tcl flow/eco.tcl
 TOP_ECO2_INPUTS      := $(TOP_BUILD)/5_eco.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/eco.tcl
 TOP_VT_INPUTS        := $(TOP_BUILD)/5_eco2.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/eco_vt.tcl
-TOP_FINISH_INPUTS    := $(TOP_BUILD)/5_vt.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/finish.tcl
+TOP_SKEW_INPUTS      := $(TOP_BUILD)/5_vt.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/eco_skew.tcl
+TOP_FINISH_INPUTS    := $(TOP_BUILD)/5_skew.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/finish.tcl
 TOP_GDS_INPUTS       := $(TOP_BUILD)/6_final.def $(TOP_TILE_VIEWS) $(TOP_TILE_GDS) flow/nlc_top/stream_gds.py
 TOP_VIEW_INPUTS      := $(TOP_BUILD)/6_final.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) \
                         flow/nlc_top/views.tcl constraints/nlc_top.views.sdc flow/lef_pin_windows.py
@@ -60,7 +61,7 @@ top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place:     $(TOP_BUILD)/3_place.odb
 top-cts:       $(TOP_BUILD)/4_cts.odb
 top-route:     $(TOP_BUILD)/5_route.odb
-top-eco:       $(TOP_BUILD)/5_vt.odb
+top-eco:       $(TOP_BUILD)/5_skew.odb
 top-final:     $(TOP_BUILD)/6_final.gds $(TOP_VIEWS)
 
 # Content hashes
@@ -72,6 +73,7 @@ $(TOP_HASH)/5_route.sha256:     $(TOP_ROUTE_INPUTS) TOP_FORCE
 $(TOP_HASH)/5_eco.sha256:       $(TOP_ECO_INPUTS) TOP_FORCE
 $(TOP_HASH)/5_eco2.sha256:      $(TOP_ECO2_INPUTS) TOP_FORCE
 $(TOP_HASH)/5_vt.sha256:        $(TOP_VT_INPUTS) TOP_FORCE
+$(TOP_HASH)/5_skew.sha256:      $(TOP_SKEW_INPUTS) TOP_FORCE
 $(TOP_HASH)/6_final.sha256:     $(TOP_FINISH_INPUTS) TOP_FORCE
 $(TOP_HASH)/6_gds.sha256:       $(TOP_GDS_INPUTS) TOP_FORCE
 $(TOP_HASH)/6_views.sha256:     $(TOP_VIEW_INPUTS) TOP_FORCE
@@ -137,10 +139,17 @@ $(TOP_BUILD)/5_vt.odb: $(TOP_HASH)/5_vt.sha256
 	@mkdir -p $(TOP_LOG)
 	ECO_SOURCE=5_eco2 ECO_TARGET=5_vt $(TOP_OPENROAD) -log $(TOP_LOG)/5_vt.log flow/eco_vt.tcl
 
+# Port registers that the routed tree left late get faster delay stages of
+# their own; no wire changes. 5_vt changes no wire either, so the second
+# round's extraction still holds.
+$(TOP_BUILD)/5_skew.odb: $(TOP_HASH)/5_skew.sha256
+	@mkdir -p $(TOP_LOG)
+	ECO_SOURCE=5_vt ECO_SPEF=5_eco2 ECO_TARGET=5_skew $(TOP_OPENROAD) -log $(TOP_LOG)/5_skew.log flow/eco_skew.tcl
+
 # Fill, final database, DEF, netlist and SPEF
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_HASH)/6_final.sha256
 	@mkdir -p $(TOP_LOG)
-	FINISH_SOURCE=5_vt $(TOP_OPENROAD) -log $(TOP_LOG)/6_final.log flow/finish.tcl
+	FINISH_SOURCE=5_skew $(TOP_OPENROAD) -log $(TOP_LOG)/6_final.log flow/finish.tcl
 
 # GDS from the final DEF, the kit's cell layouts and the tile's GDS. The
 # memory is a black box with an abstract only.
