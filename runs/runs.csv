@@ -36,3 +36,11 @@ top-signoff-4,nlc_top,4,sign-off,,4.7,0.0,6.1,,0,3549.8,,top_route_4.rst
 top-signoff-5,nlc_top,4,sign-off,,4.7,0.0,6.1,,0,3549.8,,top_route_4.rst
 tile-route-4,nlc_tile,4,detailed route,23353,25.5,0.0,7.2,0,0,3059.8,57.9,tile_signoff_2.rst
 tile-signoff-2,nlc_tile,4,sign-off,23353,25.5,0.0,7.1,0,0,3035.6,57.9,tile_signoff_2.rst
+top-place-4,nlc_top,4,placement,19733,30.5,0.0,-32.2,,,,,top_closure.rst
+top-cts-4,nlc_top,4,clock tree,,12.0,0.0,9.8,,,,,top_closure.rst
+top-cts-5,nlc_top,4,clock tree,,13.8,0.0,9.9,,,,,top_closure.rst
+top-route-5,nlc_top,4,detailed route,,-42.2,,-20.7,0,0,,,top_closure.rst
+top-eco-11,nlc_top,4,ECO,,2.8,,1.2,,0,,,top_closure.rst
+top-eco-12,nlc_top,4,ECO,,0.7,0.0,3.0,,0,,,top_closure.rst
+top-signoff-6,nlc_top,4,sign-off,25965,0.7,0.0,3.0,,0,3998.8,,top_closure.rst
+top-signoff-7,nlc_top,4,sign-off,25965,0.7,0.0,3.0,,0,3998.8,,top_closure.rst

@@ -1,0 +1,262 @@
+.. ============================================================================
+.. top_closure.rst : nlc_top rebuilt on the resized tile, class by class
+.. ============================================================================
+
+=====================================================
+nlc_top closure on the resized tile (run top_signoff_6)
+=====================================================
+
+The top of run top_signoff_5 met every sign-off bar but static IR, and that
+only under the old memory counting (top_ir_recount). Three targets of the
+specification were met only by a reading of the project's own: the skew
+left the memories out, the tile filled 56.5% of its core against 58%, and
+1,851 cells of the top's own logic stood in the channels. This record
+follows the top rebuilt from its floorplan on the resized tile
+(tile_signoff_2), with the frozen die outline, the memories' lead cut to
+25 ps and the top region held during placement. Each class below gives the
+tool's lines, the cause, the fix and the figures before and after.
+
+Floorplan
+=========
+
+The tile shrank from 85.968 x 66.690 um to 85.050 x 65.880 um. The die stays
+at 311.202 x 248.940 um (``die_outline`` in the top's settings, with an
+error if the tiles no longer fit). The tiles keep their slots and the
+channels their width, and the width that the tiles free goes to the edge
+strips, which are now 16.080 um west and east of the upper two rows (was
+14.658 um). The south row's side tiles still stand at the memory groups'
+span, 6.0 um from the die edges, and the top region is x 91.044 to 220.158 um,
+y 0 to 109.872 um.
+
+Placement and channel contents
+==============================
+
+In run top_signoff_5 the timing-driven placement spread the top's logic
+into the channels beside the tiles it feeds. The floorplan check, now
+judging channel contents and each per-tile register's place, read on that
+run's final DEF::
+
+    FAIL  channel cells   1851 of 6178 cells in the channels are neither repeaters nor per-tile copies
+          (nlc_top 1137, u_grad_reduce 580, u_feed_in 97, u_delay_buffer 34)
+    FAIL  tile registers  1464 per-tile copies ... g_tile[6] 181 within 71.4 um of it and 129.1 um of
+          their pins ...; 59 further out, first tile_adapt[6]_reg 12.6 um from g_tile[6].u_tile
+
+``flow/nlc_top/place_registers.tcl`` now places, before the global
+placement, the port registers P0, P9 and E0 (with the gate or inverter
+between pin and register) on the free sites nearest their pins in the edge
+strips, and the per-tile registers F1, G1, D1 and B1 (with the inverter
+between QN and the tile pin) on the free sites nearest their tile pin, and
+fixes them with the clock gates that drive a group of them alone. The cells
+are found by their connection to a port or tile pin, not by name. Placement
+blockages then cover the die outside the top region, 2 um into it, while
+the global placement runs. The placer treats blockages as density only, and
+left 2,426 cells in them; ``flow/nlc_top/place_release.tcl`` moves each to
+the nearest point of the region inside the margin and legalizes them with
+the blockages still in place, then removes the blockages and frees the
+fixed cells before port buffering and repair. Two trial placements on the
+old floorplan showed why both steps are needed: without the pull, 220 cells
+stayed in the channels, and with it but without the margin, 65 cells at the
+region's edge were moved back into the channels by legalization.
+
+The run's placement (top-place-4 in runs.csv)::
+
+    fixed ahead       880 port registers, 2840 per-tile registers and inverters, 35 clock gates
+    top region        2426 cells pulled in from the held areas
+    PASS  channel cells   0 of 2594 cells in the channels are neither repeaters nor per-tile copies
+    PASS  tile registers  1525 per-tile copies at most 12.0 um out from their own tile ...
+
+The registers of tile 6, whose south pins face tile 3 across a 2.2 um gap,
+stand in the channels beside it, up to 43 um along the edge from their pins
+and 7 um out from the tile. The placed setup slack was +30.5 ps at SS (ideal
+clocks), against +19.8 ps for run top-place-3.
+
+.. image:: top_place_4.png
+
+Clock tree and skew
+===================
+
+The skew target now counts every smp_clk register and memory clock pin of
+both levels, flat. On run top_signoff_5 the flat timing check, measuring
+that figure, read::
+
+    FAIL  skew  smp_clk slow   140.3 ps (at most 100) over 15328 clock pins, 345.3 ps at
+          u_delay_buffer.g_bank[1].g_column[0].u_sram.u_macro/rclk to 485.6 ps at g_tile[0].u_tile/hold_h1_reg/CLK
+    INFO  registers smp_clk slow  15320 clock pins within 70.5 ps, mean 450.2 ps
+    INFO  memories smp_clk slow  8 clock pins 101.5 to 104.8 ps ahead of the registers' mean
+    PASS  skew  smp_clk fast   100.0 ps (at most 100) over 15328 clock pins
+
+The cause was the memories' designed lead of 80 ps, which the routed tree
+widened to about 103 ps. The lead was cut to 25 ps (``memory_clock_lead``),
+which keeps the memories inside the registers' window; the lead the routed
+tree gives (about 20 ps more) and hold buffers give the memory inputs their
+50 ps of hold.
+
+The first tree on the new placement (top-cts-4) read::
+
+    ss    smp_clk registers of both levels  489.3 to  677.5 ps, spread 188.2 ps
+    hold buffers      3575, 46 of them before 77 of the 640 memory inputs
+
+Five groups of two registers each spread over 170 ps. The per-tile valid
+registers now stand beside their tiles and are clocked from the tile's spoke
+through one leaf buffer each; where the two stood 89 um apart, the leaf cut
+gave the far one a copy of the leaf buffer on the same net. The latency
+balancing then put its delay stages in front of the original buffer only,
+so the copy's register stayed early by every stage (489 against 659 ps).
+``add_delay_stage`` in ``flow/nlc_top/clock.tcl`` now puts each stage in
+front of the buffer and its copies together. The rebuilt tree (top-cts-5)::
+
+    ss    smp_clk registers of both levels  475.3 to  551.0 ps, spread  75.7 ps
+    ff    smp_clk registers of both levels  272.4 to  333.3 ps, spread  60.9 ps
+    hold buffers      3012, 0 of them before 0 of the 640 memory inputs
+
+Route and ECO
+=============
+
+The route (top-route-5) ended with no violation after 8 iterations of the
+detailed router. The first ECO round read its extraction::
+
+    ECO start: setup -42.2 ps at SS, hold -20.7 ps at FF, 115 pins over slew, 0 over capacitance, 0 clock nets over
+    ECO repair: setup 7.4 ps at SS, hold 6.0 ps at FF, 12 pins over slew, 0 over capacitance, 0 clock nets over
+
+The worst setup path ran from the P0 valid register in the west strip to the
+top region and back out to tile 7's x-valid register, a round trip that
+placing the per-tile registers beside their tiles makes longer; the ECO
+mended it with four flavour swaps. The second round read the first one's
+extraction and both routes ended clean::
+
+    ECO start: setup 2.8 ps at SS, hold 1.2 ps at FF, 15 pins over slew, 0 over capacitance, 0 clock nets over
+    ECO repair: setup 5.0 ps at SS, hold 6.3 ps at FF, 8 pins over slew, 0 over capacitance, 0 clock nets over
+
+The 5_vt stage then read::
+
+    ECO vt start: setup 0.7 ps at SS, hold 3.0 ps at FF, 19 pins over 288.0 ps
+    ECO vt repair: setup 0.7 ps at SS, hold 3.0 ps at FF, 26 swaps, 7 pins over 288.0 ps, 2 over the limit of 320.0 ps
+
+Sign-off run 6
+==============
+
+The finished top was judged by a whole run (not recorded in
+runs/signoff.csv), which ended::
+
+    SIGNOFF FAIL nlc_top (not signed off): 27 passed; failed: clocks, electrical, record
+
+    fail slew/func/SS: 2 pins over; worst tile_gx[24]_reg/D 0.4757 ns (at most 0.32), _22558_/A 0.3265 ns (at most 0.32)
+    fail port_skew/func/SS/smp_clk: 0.056696 ns (at most 0.04705), u_feed_out.valid_g1[2]_reg/CLK at 0.5425, mean 0.4858; 1 of 627 port registers over
+
+Slack passed at every corner and mode (setup +0.69 ps at SS, hold +3.0 ps
+at FF), and so did ir (2.2667% VDD, 2.1446% VSS against 2.7%), drc, lvs,
+routing, grid and power (177.8 mW). The record check failed because the
+figures moved with the new layout.
+
+Slew. The net into tile_gx[24]_reg (tile 2's D1, in the channel under tile
+2) runs about 100 um from a BUFx3 in the top region, across tile 0 on M6 and
+M7, and read 0.476 ns. repair_design had put two repeaters on the path from
+the memories, judging the wire on its own estimate, which falls far short of
+the routed wire here. The faster flavours of 5_vt could not close it. A new
+stage, ``flow/eco_slew.tcl`` (5_slew), gives each load pin still over the
+limit less 10% one repeater (BUFx6f) at the middle of its driver-to-load
+span, legalizes the new cells alone and routes only the nets that they cut.
+
+Port skew. valid_g1[2] (tile 2's output valid, beside the tile) is clocked
+from tile 2's spoke through its own leaf and eleven delay stages. The
+spoke's wire to the local buffer read 115 ps of slew on the route, which
+the tree builder's estimate did not see, and the register arrived 57 ps
+after the port registers' mean at SS (40 ps at FF). A new stage,
+``flow/eco_skew.tcl`` (5_skew), swaps the delay stages that clock such a
+register alone to the SLVT flavour of the same footprint until it arrives
+within 30 ps of the mean on its own reading, with no wire change. On run
+6's database it made nine swaps and moved valid_g1[2] 29 ps earlier.
+
+Sign-off run 7
+==============
+
+``make top-final`` ran 5_skew and the finish again, and the whole run was
+recorded with ``signoff run signoff/nlc_top.toml -j 12 --record``::
+
+    ECO skew start: 464 port registers of smp_clk, mean 522.1 ps at SS, 24 later than 552.1 ps
+    ECO skew repair: setup 0.7 ps at SS, hold 3.0 ps at FF, 9 swaps, port registers within 36.7 ps of their mean
+
+    SIGNOFF OPEN nlc_top (not signed off): 28 passed; open: electrical
+
+The repeater stage for the two slew pins (the third attempt on them, after
+the ECO rounds and 5_vt) was run on 5_vt's database outside the make flow.
+It placed seven repeaters and routed the cut nets incrementally, but the
+detailed router stopped on a pin that lost its access beside one of them::
+
+    [ERROR DRT-1231] Pin u_ring_slave.u_ring_frame.write_lost_reg/SI does not have access point
+
+The first pass of that route took 24 minutes, as long as a whole route, so
+the stage was left out of the flow for this run, and the slew item stands
+in signoff/pending with its figures.
+
+Project checks
+==============
+
+``make -k checks tile-check-final top-check TOP_CHECK_STAGE=6_final`` on the
+netlists and layouts of runs tile_signoff_2 and top_signoff_7::
+
+    scan shift: PASS  nlc_top, 37 chains in 9 Icarus runs (477 s), 0 misses
+    reset X: PASS  0 of 47 control outputs unknown after reset
+    hold signal: PASS  0 misses in 2 sessions
+    PASS  slvt_share  0.35 % of 212789 cells over all levels (at most 28 %)
+    ir split: PASS  2 rails, 0 misses (VDD 0.228 % + 2.267 %, VSS 0.210 % + 2.145 %)
+    lef pins: PASS  nlc_top  718 signal pins, 0 listed
+    PASS  utilization     57.93% (3059.8 of 5281.8 um2), target 58.0% within 0.5 points
+    PASS  channel cells   0 of 3853 cells in the channels are neither repeaters nor per-tile copies
+    PASS  tile registers  1492 per-tile copies at most 12.0 um out from their own tile
+    flat timing: FAIL  3 misses in 4 sessions
+
+Flat timing read::
+
+    FAIL  setup func  slow  worst slack     -1.6 ps  at u_feed_out.valid_g1[7]_reg/D
+    FAIL  skew  smp_clk slow   113.6 ps (at most 100) over 15328 clock pins, 441.7 ps at
+          u_delay_buffer.g_bank[1].g_column[0].u_sram.u_macro/rclk to 555.3 ps at g_tile[4].u_tile/adapt_q_reg/CLK
+    INFO  registers smp_clk slow  15320 clock pins within 107.6 ps, mean 505.5 ps
+    INFO  memories smp_clk slow  8 clock pins 58.6 to 63.8 ps ahead of the registers' mean
+    FAIL  hold  func  fast  worst slack    -15.0 ps  at g_tile[4].u_tile/x_q[2]_reg/D
+    PASS  skew  smp_clk fast    89.6 ps (at most 100) over 15328 clock pins
+
+The memories now lie inside the registers' window, 58.6 to 63.8 ps ahead of
+the mean where they were 101.5 to 104.8 ps, but the registers themselves
+spread 107.6 ps at SS, against 75.7 ps in the tree builder's estimate. The
+latest are the registers inside tile 4, whose clock pin the routed spoke
+reaches later than the estimate on placement gave; the same spoke delay
+sets the flat hold miss at tile 4's sample inputs, which the tile's timing
+view does not show to sign-off (hold +3.0 ps at FF). The tree builder
+balances the tiles against the top's registers on placement parasitics, so
+the next step is to balance them again on the routed extraction, as a
+clock ECO on the routed database. These misses stand in signoff/pending
+under flat_timing.
+
+Before and after
+================
+
+The figures of run top_signoff_5, recounted where the limits changed, and
+of run top_signoff_7 are listed in the following table.
+
+================================  ======================  ======================  ==============
+Class                             top_signoff_5           top_signoff_7           Limit
+================================  ======================  ======================  ==============
+setup slack, func, SS             +4.7 ps                 +0.69 ps                0
+hold slack, func, FF              +6.1 ps                 +3.0 ps                 0
+port skew, smp_clk, SS / FF       19.5 ps                 38.4 / 35.4 ps          47.05 ps
+clock-pin slew, TT                39.7 ps                 47.6 ps                 60 ps
+worst data slew, SS               0.308 ns                0.476 ns (2 pins over)  0.32 ns
+IR drop, VDD / VSS (estimates)    2.111% / 1.884%         2.267% / 2.145%         2.7%
+IR split, VDD / VSS               2.345% / 2.094%         2.495% / 2.355%         3%
+router and DRC violations         0 / 0                   0 / 0                   0
+channel cells of top logic        1,851 of 6,178          0 of 3,853              0
+per-tile copies beyond 12 um      59                      0                       0
+flat skew, all pins, SS / FF      140.3 / 100.0 ps        113.6 / 89.6 ps         100 ps
+flat hold, FF                     +3.2 ps                 -15.0 ps                0
+flat setup, SS                    +4.7 ps                 -1.6 ps                 0
+hold buffers after the tree       2,352                   3,012                   about 3,200
+power, workload, TT (estimate)    173.0 mW                177.8 mW                .
+================================  ======================  ======================  ==============
+
+Not done: a second route of the top with the tiles balanced on the routed
+extraction, the repeater stage with a pin-access retry, and ``make
+signoff`` from a clean checkout of this commit. A clean clone started on
+commit c040600 rebuilt the tile identically to the working build and was
+stopped during its top route, since two routes at once ran out of memory
+headroom and neither would have finished in time.
