@@ -86,6 +86,22 @@ other. smp_rst_n must be held low for at least 16 smp_clk cycles and at least
 12 ns, and ring_rst_n for at least four ring_clk cycles. Either can be
 asserted alone.
 
+The clock arrivals of the routed top (run top_signoff_7, slow corner) are
+listed in the following table. The mean arrival at the port registers is the
+reference of every port budget in section 4.
+
+==========================================  ======================================
+Figure                                      Value
+==========================================  ======================================
+smp_clk mean arrival at port registers      485.8 ps at SS, 299.2 ps at FF
+smp_clk port register skew                  38.4 ps at SS, 35.4 ps at FF (47.05 ps)
+ring_clk mean arrival at port registers     105.4 ps at SS
+clock-pin slew                              47.6 ps at TT (60 ps)
+skew over every smp_clk register and        113.6 ps at SS, 89.6 ps at FF, flat;
+memory of both levels                       over the 100 ps target at SS (open)
+memories ahead of the registers' mean       58.6 to 63.8 ps at SS
+==========================================  ======================================
+
 4 Port timing
 =============
 
@@ -105,6 +121,10 @@ ring_out_data, ring_out_frame          2.0 ns output  south
 
 In shift mode every scan port is budgeted at 40% of the 10 ns period.
 
+Every port path meets its budget at SS and FF in both modes in run
+top_signoff_7. The least margins are +6.8 ps at SS on an output
+(scan_out[32]) and +27.7 ps at FF of output hold (out_data[198]).
+
 5 Floorplan and power
 =====================
 
@@ -114,8 +134,26 @@ and blocks M1 to M5, so the monitor and its wiring may use it on those
 layers. The block's power pins are its M9 mesh, straps 2 um wide running
 south to north, with VDD and VSS alternating every 6.25 um.
 
+The outlines are listed in the following table, with the power of each
+level on the sustained workload at TT, which is an estimate because the
+memory has only an abstract view.
+
+=================  =====================================  ==============================
+Level              Outline                                Power, workload, TT
+=================  =====================================  ==============================
+nlc_tile           85.050 x 65.880 um (5,603.1 um2)       12.81 mW (tile_signoff_2)
+nlc_top            311.202 x 248.940 um (77,470.6 um2)    177.8 mW with eight tiles and
+                                                          eight memories (top_signoff_7)
+=================  =====================================  ==============================
+
+The keep-out occupies x 113.481 to 135.481 um and y 63.682 to 85.682 um of
+the top.
+
 The block requires a bump array of 50 um pitch on each rail, with the VDD and
 VSS arrays offset by 25 um and aligned so that a bump of each rail lies over
 each of the two memory groups. The static IR drop of the top level was
 analysed with that bump map, and its limit is 2.7% of the supply, on top of
-0.3% inside each tile, so that the two add to at most 3% per rail.
+0.3% inside each tile, so that the two add to at most 3% per rail. The
+drops read 2.267% (VDD) and 2.145% (VSS) at the top (top_signoff_7) and
+0.228% and 0.210% in the tile (tile_signoff_2), 2.495% and 2.355% together.
+They are estimates, since each memory counts at its model's typical power.
