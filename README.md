@@ -69,6 +69,12 @@ sample inputs, because the routed tile spokes arrive later than the clock
 tree builder's estimate on placement. The record of this closure, class by
 class, is runs/top_closure.rst.
 
+`make handoff` wrote both levels' views from these builds into
+build/handoff (24 files): GDS, abstract LEF with a window at every signal
+pin, Liberty and SPEF at SS, TT and FF, the final netlists, the func and
+shift SDC with every value resolved (they read no other file), and the run
+record. Release 1.0 has not been made.
+
 `make signoff` was not run from a clean checkout of this commit. A clean
 clone of commit c040600 rebuilt the tile to the same layout as the working
 build and was stopped during the top's route.
