@@ -76,6 +76,12 @@ preceding slice, and a 256-bit delay-buffer word in eight memories. The
 interface datasheet gives the resulting ports. Throughput stays 32 samples
 per cycle.
 
+The planned size is corrected to the measured one. The routed tile holds
+23,353 cells (tile_signoff_2), and all levels hold 212,789 cells with the
+top's repeaters and hold buffers (top_signoff_7), against the estimate of
+about 244,000, which the design cannot reach with the depth at its maximum.
+No logic is added to reach a count.
+
 3 Arithmetic budget
 ===================
 
