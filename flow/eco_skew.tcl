@@ -1,6 +1,8 @@
 # ============================================================================
-# eco_skew.tcl : late port registers pulled in by faster delay stages
+# eco_skew.tcl : clock arrivals balanced by flavours of the delay stages
 # ============================================================================
+# First the tiles and memories are balanced against the top's registers on
+# the flat latencies (flow/eco_skew_flat.tcl). Then the port registers:
 # Sign-off holds every port register's clock arrival within 5% of the period
 # of their mean. A register that the routed tree left later than that, by a
 # long spoke wire the tree builder's estimate did not see, has its own delay
@@ -13,6 +15,9 @@ source flow/lib/stage.tcl
 set clock_tree_built 1
 # Sign-off allows 47 ps (5% of the period); the rest is kept for the finish
 set eco_port_skew 30.0
+# The specification allows 100 ps over every register and memory, flat
+set eco_flat_skew 85.0
+set tile_netlist  build/nlc_tile/6_final.v
 set eco_source $::env(ECO_SOURCE)
 set eco_target $::env(ECO_TARGET)
 set eco_spef   $::env(ECO_SPEF)
@@ -33,6 +38,89 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# Setup margin
+# ----------------------------------------------------------------------------
+# The routed top met setup by under a picosecond on paths of slow-flavour
+# repeaters (srst_reg to valid_g1[7] of run top_signoff_7, seven RVT cells).
+# While the worst setup slack is under eco_setup_margin, the cells of the
+# worst path move one flavour step faster (R to L to SL), one at a time,
+# slowest flavour first; a swap that leaves hold below its floor is taken
+# back. This leaves room for the clock moves below.
+# Cells of the worst setup path's data part, RVT first, from sta's report
+# of the worst path of each group
+proc setup_worst {} {
+    sta::redirect_string_begin
+    report_checks -path_delay max -group_path_count 1 -format full -digits 4
+    set text [sta::redirect_string_end]
+    set worst ""
+    foreach path [lrange [split [string map {"Startpoint:" "\x01"} $text] "\x01"] 1 end] {
+        set cells {}
+        set endpoint ""
+        set slack ""
+        set in_data 0
+        foreach line [split $path "\n"] {
+            if {[regexp {^Endpoint: (\S+)} $line -> endpoint]} continue
+            if {[regexp {clock network delay} $line]} {
+                set in_data 1
+                continue
+            }
+            if {[regexp {data arrival time} $line]} {
+                set in_data 0
+            }
+            if {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack]} break
+            if {!$in_data || ![regexp {[\^v] (\S+) \((\S+)\)$} $line -> pin_name master]} continue
+            set pin [sta::find_pin $pin_name]
+            if {$pin eq "NULL" || $pin eq "" || [get_property $pin direction] ne "output"} continue
+            if {![regexp {_ASAP7_75t_(R|L)$} $master -> flavour]} continue
+            lappend cells [list [expr {$flavour eq "R" ? 0 : 1}] [get_full_name [get_cells -of_objects $pin]] $master]
+        }
+        if {$slack eq ""} continue
+        set slack [expr {double($slack)}]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+            set worst [list $slack $endpoint [lsort -integer -index 0 $cells]]
+        }
+    }
+    return $worst
+}
+
+set setup_hold_floor [expr {min([worst_slack -min], $eco_hold_margin)}]
+set setup_swaps 0
+set setup_start [worst_slack -max]
+for {set attempt 0} {$attempt < 200} {incr attempt} {
+    set worst [setup_worst]
+    if {$worst eq ""} {
+        error "ECO setup: no setup path was reported"
+    }
+    lassign $worst slack endpoint candidates
+    if {$slack >= $eco_setup_margin} break
+    set swapped 0
+    foreach candidate $candidates {
+        lassign $candidate order name master
+        regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour
+        set faster ${base}_ASAP7_75t_[expr {$flavour eq "R" ? "L" : "SL"}]
+        if {[$db findMaster $faster] eq "NULL"} continue
+        set cell [get_cells $name]
+        replace_cell $cell [lindex [get_lib_cells */$faster] 0]
+        if {[worst_slack -min] < $setup_hold_floor} {
+            replace_cell $cell [lindex [get_lib_cells */$master] 0]
+            continue
+        }
+        puts [format "ECO setup: %-32s %s -> %s, %s at %.1f ps" $name $master $faster $endpoint [worst_slack -max]]
+        incr setup_swaps
+        set swapped 1
+        break
+    }
+    if {!$swapped} {
+        puts "ECO setup: no cell of the path to $endpoint can move faster"
+        break
+    }
+}
+puts [format "ECO setup repair: setup %.1f -> %.1f ps at SS, hold %.1f ps at FF, %d swaps" \
+    $setup_start [worst_slack -max] [worst_slack -min] $setup_swaps]
+
+source flow/eco_skew_flat.tcl
 
 # Port registers of smp_clk: the registers that an input port reaches, or
 # that reach an output port, through logic alone

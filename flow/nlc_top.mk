@@ -28,6 +28,8 @@ TOP_LIBRARY  := flow/lib/platform.tcl flow/lib/stage.tcl flow/nlc_top/setup.tcl 
 TOP_TILE_VIEWS := build/nlc_tile/views/nlc_tile.lef build/nlc_tile/views/nlc_tile_ss.lib \
                   build/nlc_tile/views/nlc_tile_tt.lib build/nlc_tile/views/nlc_tile_ff.lib
 TOP_TILE_GDS   := build/nlc_tile/6_final.gds
+# The tile's routed netlist and extraction, for the flat clock balance
+TOP_TILE_FLAT  := build/nlc_tile/6_final.v build/nlc_tile/views/nlc_tile_ss.spef
 TOP_VIEWS      := $(TOP_BUILD)/views/nlc_top.lef $(TOP_BUILD)/views/nlc_top_ss.lib \
                   $(TOP_BUILD)/views/nlc_top_tt.lib $(TOP_BUILD)/views/nlc_top_ff.lib
 
@@ -46,7 +48,9 @@ TOP_ROUTE_INPUTS     := $(TOP_BUILD)/4_cts.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) 
 TOP_ECO_INPUTS       := $(TOP_BUILD)/5_route.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/names.tcl flow/eco.tcl
 TOP_ECO2_INPUTS      := $(TOP_BUILD)/5_eco.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/eco.tcl
 TOP_VT_INPUTS        := $(TOP_BUILD)/5_eco2.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/eco_vt.tcl
-TOP_SKEW_INPUTS      := $(TOP_BUILD)/5_vt.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/eco_skew.tcl
+TOP_SLEW_INPUTS      := $(TOP_BUILD)/5_vt.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/eco_slew.tcl
+TOP_SKEW_INPUTS      := $(TOP_BUILD)/5_slew.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/eco_skew.tcl \
+                        flow/eco_skew_flat.tcl flow/flat_clock.tcl $(TOP_TILE_FLAT)
 TOP_FINISH_INPUTS    := $(TOP_BUILD)/5_skew.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/finish.tcl
 TOP_GDS_INPUTS       := $(TOP_BUILD)/6_final.def $(TOP_TILE_VIEWS) $(TOP_TILE_GDS) flow/nlc_top/stream_gds.py
 TOP_VIEW_INPUTS      := $(TOP_BUILD)/6_final.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) \
@@ -73,6 +77,7 @@ $(TOP_HASH)/5_route.sha256:     $(TOP_ROUTE_INPUTS) TOP_FORCE
 $(TOP_HASH)/5_eco.sha256:       $(TOP_ECO_INPUTS) TOP_FORCE
 $(TOP_HASH)/5_eco2.sha256:      $(TOP_ECO2_INPUTS) TOP_FORCE
 $(TOP_HASH)/5_vt.sha256:        $(TOP_VT_INPUTS) TOP_FORCE
+$(TOP_HASH)/5_slew.sha256:      $(TOP_SLEW_INPUTS) TOP_FORCE
 $(TOP_HASH)/5_skew.sha256:      $(TOP_SKEW_INPUTS) TOP_FORCE
 $(TOP_HASH)/6_final.sha256:     $(TOP_FINISH_INPUTS) TOP_FORCE
 $(TOP_HASH)/6_gds.sha256:       $(TOP_GDS_INPUTS) TOP_FORCE
@@ -83,6 +88,9 @@ $(TOP_HASH)/%.sha256:
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 TOP_FORCE:
+
+# The tile's finish writes its netlist and extraction beside its database
+$(TOP_TILE_FLAT): build/nlc_tile/6_final.odb ;
 
 # Per-tile copies of the feed, lane, tap and valid registers are kept apart.
 # Flattening would merge equal copies into one register for all eight tiles.
@@ -139,12 +147,19 @@ $(TOP_BUILD)/5_vt.odb: $(TOP_HASH)/5_vt.sha256
 	@mkdir -p $(TOP_LOG)
 	ECO_SOURCE=5_eco2 ECO_TARGET=5_vt $(TOP_OPENROAD) -log $(TOP_LOG)/5_vt.log flow/eco_vt.tcl
 
-# Port registers that the routed tree left late get faster delay stages of
-# their own; no wire changes. 5_vt changes no wire either, so the second
-# round's extraction still holds.
+# Nets that the faster flavours left over the slew limit less the margin get
+# a repeater each; every wire is routed again and extracted. 5_vt changes no
+# wire, so the second round's extraction still holds for it.
+$(TOP_BUILD)/5_slew.odb: $(TOP_HASH)/5_slew.sha256
+	@mkdir -p $(TOP_LOG)
+	ECO_SOURCE=5_vt ECO_SPEF=5_eco2 ECO_TARGET=5_slew $(TOP_ROUTE_OPENROAD) -log $(TOP_LOG)/5_slew.log flow/eco_slew.tcl
+
+# Clock arrivals balanced on the routed extraction: late port registers,
+# tiles and memories get faster or slower flavours of their own delay
+# stages; no cell moves and no wire changes.
 $(TOP_BUILD)/5_skew.odb: $(TOP_HASH)/5_skew.sha256
 	@mkdir -p $(TOP_LOG)
-	ECO_SOURCE=5_vt ECO_SPEF=5_eco2 ECO_TARGET=5_skew $(TOP_OPENROAD) -log $(TOP_LOG)/5_skew.log flow/eco_skew.tcl
+	ECO_SOURCE=5_slew ECO_SPEF=5_slew ECO_TARGET=5_skew $(TOP_OPENROAD) -log $(TOP_LOG)/5_skew.log flow/eco_skew.tcl
 
 # Fill, final database, DEF, netlist and SPEF
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_HASH)/6_final.sha256
