@@ -130,6 +130,17 @@ gives part of the 50 ps input hold that the memory model asks for. Hold
 buffers on the memory inputs give the rest, counted against the top's
 allowance of about 3,200 hold buffers.
 
+The tree builder balances the tile spokes against the top's registers on
+placement parasitics. On the routed top a spoke that ends in a long wire
+reaches its tile late and with a slow edge, which the tile's first buffer
+stretches again, so on run top_signoff_7 the routed tiles spread about 51 ps
+at SS and the flat skew read 113.6 ps. The top's last ECO stage (5_skew)
+therefore reads the flat latencies in sta, with the tile's routed netlist and extraction in each
+slot, and moves the delay stages that clock one tile, one memory or one top
+register alone to a faster or slower flavour of the same footprint until
+the flat spread is within 85 ps at SS, or until a move would cost setup or
+hold margin. No cell moves and no wire changes.
+
 The two clocks meet only in nlc_ring_slave. Every crossing is a two-flop
 synchronizer (nlc_sync) on a request, an acknowledge or the smp_clk reset, or
 data held stable in a register while its request or acknowledge is high. The
@@ -272,9 +283,12 @@ rail's straps repeat every 12.5 um.
 
 LVT is the base flavour. SLVT is used on critical paths, and at the top's
 last ECO stages on the drivers of long nets whose slew would otherwise exceed
-the limit and on the delay stages of a port register that the routed clock
-tree left late. It stays at most 28% of the cells over the whole design, and
-RVT may recover leakage.
+the limit, on the cells of a setup path under its margin, and on the delay
+stages of a tile or register that the routed clock tree left late; RVT slows
+the delay stages of a memory or register that it left early. SLVT stays at
+most 28% of the cells over the whole design, and RVT may recover leakage.
+A long net that faster flavours leave over the slew limit gets repeaters,
+one every 35 um along its path, and the top is routed again (stage 5_slew).
 
 8 Tile port budgets
 ===================
