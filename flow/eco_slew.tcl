@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_slew.tcl : long nets still over the slew limit split by one repeater
+# eco_slew.tcl : long nets still over the slew limit split by repeaters
 # ============================================================================
 # repair_design judges a net on its own wire estimate (the kit's average of
 # the routing layers). A few long top nets between the top region and the
@@ -7,7 +7,8 @@
 # resistance per micron (net5138 of run top_signoff_7: 7.4 kOhm and 47 fF
 # over 100 um), and the faster flavours of 5_vt leave them over the limit.
 # Each net whose load reads over the limit less eco_slew_margin percent on
-# the extraction gets one repeater at the middle of its driver-to-load span.
+# the extraction gets repeaters along an L-shaped path from driver to load,
+# one every eco_slew_span um (see below).
 # The new cells alone are legalized, every wire is routed again on its
 # global route, as in the ECO rounds, and the result is extracted.
 source flow/lib/platform.tcl
