@@ -50,12 +50,25 @@ check-floorplan-fails: build/nlc_tile/3_place.odb
 # Each level's run may end OPEN on its pending rows. Every step runs even when
 # one before it fails, so that one miss does not hide the others, and the
 # target fails at the end if any step did: the project's own checks run on
-# what sign-off left behind.
-signoff: tile-final top-final
+# what sign-off left behind. Each level's run keeps its exit status in a file
+# beside its report, so that with `make -j2 signoff` the tile's run goes on
+# while the top is still being built.
+.PHONY: signoff-tile-run signoff-top-run
+signoff-tile-run: tile-final
+	@mkdir -p build/signoff
+	@signoff run signoff/nlc_tile.toml --out build/signoff/nlc_tile; echo $$? > build/signoff/nlc_tile.status
+
+signoff-top-run: top-final
+	@mkdir -p build/signoff
+	@signoff run signoff/nlc_top.toml --out build/signoff/nlc_top; echo $$? > build/signoff/nlc_top.status
+
+signoff: signoff-tile-run signoff-top-run
 	@status=0; \
-	signoff run signoff/nlc_tile.toml --out build/signoff/nlc_tile || status=1; \
-	signoff run signoff/nlc_top.toml --out build/signoff/nlc_top || status=1; \
-	$(MAKE) --no-print-directory -k checks tile-check-final top-check TOP_CHECK_STAGE=6_final || status=1; \
+	for level in nlc_tile nlc_top; do \
+	    test "$$(cat build/signoff/$$level.status 2>/dev/null)" = 0 || \
+	        { echo "make signoff: signoff run of $$level did not end with exit 0"; status=1; }; \
+	done; \
+	$(MAKE) -j1 --no-print-directory -k checks tile-check-final top-check TOP_CHECK_STAGE=6_final || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step above failed"; fi; \
 	exit $$status
 

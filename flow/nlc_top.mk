@@ -10,9 +10,10 @@ TOP_BUILD    := build/nlc_top
 TOP_HASH     := $(TOP_BUILD)/hash
 TOP_LOG      := $(TOP_BUILD)/logs
 TOP_OPENROAD := FLOW_BLOCK=nlc_top openroad -no_init -no_splash -threads 4 -exit
-# Detailed routing of the top runs on eight threads; each stage's thread
-# count is fixed, so that a rebuild repeats its results exactly.
-TOP_ROUTE_OPENROAD := FLOW_THREADS=8 FLOW_BLOCK=nlc_top openroad -no_init -no_splash -threads 8 -exit
+# Routing of the top runs on twelve threads, which leaves three of the
+# fifteen cores for the tile's sign-off run beside it; each stage's thread
+# count is fixed.
+TOP_ROUTE_OPENROAD := FLOW_THREADS=12 FLOW_BLOCK=nlc_top openroad -no_init -no_splash -threads 12 -exit
 
 TOP_TILE_RTL := rtl/nlc_pkg.sv rtl/nlc_clock_gate.sv rtl/nlc_corrector.sv \
                 rtl/nlc_grad_lane.sv rtl/nlc_tile.sv
