@@ -14,6 +14,11 @@
 source flow/lib/platform.tcl
 source flow/lib/stage.tcl
 
+# The make rule routes this stage on the routing thread count
+if {[info exists ::env(FLOW_THREADS)]} {
+    set_thread_count $::env(FLOW_THREADS)
+}
+
 set clock_tree_built 1
 set eco_source $::env(ECO_SOURCE)
 set eco_target $::env(ECO_TARGET)
