@@ -44,3 +44,8 @@ top-eco-11,nlc_top,4,ECO,,2.8,,1.2,,0,,,top_closure.rst
 top-eco-12,nlc_top,4,ECO,,0.7,0.0,3.0,,0,,,top_closure.rst
 top-signoff-6,nlc_top,4,sign-off,25965,0.7,0.0,3.0,,0,3998.8,,top_closure.rst
 top-signoff-7,nlc_top,4,sign-off,25965,0.7,0.0,3.0,,0,3998.8,,top_closure.rst
+tile-signoff-3,nlc_tile,4,sign-off,23353,25.5,0.0,7.1,0,0,3035.6,57.9,release_1_0.rst
+top-cts-6,nlc_top,4,clock tree,,13.8,0.0,9.9,,,,,top_closure.rst
+top-route-6,nlc_top,4,detailed route,,4.0,0.0,-22.7,0,0,,,top_closure.rst
+top-eco-13,nlc_top,4,ECO,,8.4,0.0,-0.8,,0,,,top_closure.rst
+top-eco-14,nlc_top,4,ECO,,17.6,0.0,5.2,,0,,,top_closure.rst

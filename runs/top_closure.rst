@@ -228,6 +228,82 @@ the next step is to balance them again on the routed extraction, as a
 clock ECO on the routed database. These misses stand in signoff/pending
 under flat_timing.
 
+Slew repeaters (5_slew)
+=======================
+
+The repeater stage went into the make flow as ``flow/eco_slew.tcl``
+(5_slew, after 5_vt), with a pin-access retry, and its first form was run
+on run top_signoff_7's database. It gave each load pin over the limit less
+10% (288 ps) one BUFx6f at the straight midpoint between driver and load,
+and routed every wire again on its global route. The route ended clean,
+but one pin was still over the limit::
+
+    eco_slew_115022/A  0.616 ns  (net5138, first half)
+
+The midpoint lay over tile 0, so the repeater stood in the channel beside
+it and the first half of the net took a detour of about 250 um of wire
+around the tile on the thin layers. The stage now places the repeaters
+along an L-shaped path from driver to load whose corner lies outside the
+tiles and memories, one every 35 um, taking each repeater's input as the
+next one's load. On the same database it read::
+
+    ECO slew start: 7 load pins over 288.0 ps
+    ECO slew repair: setup 4.7 ps at SS, hold 2.7 ps at FF, 17 repeaters, 0 pins over the limit of 320.0 ps
+
+with the route clean (0 violations).
+
+Flat skew balance (5_skew)
+==========================
+
+The flat timing check read the latest registers inside tile 4 and the
+earliest at the memories (113.6 ps at SS on run top_signoff_7). The tree
+builder balanced the spokes on placement parasitics; on the routed
+extraction a spoke that ends in a long wire arrives late with a slow edge,
+which the tile's first buffer stretches again. A second route with the
+tiles balanced again would move every wire, so the balance became part of
+the last ECO stage: ``flow/eco_skew_flat.tcl``, sourced by 5_skew, writes
+the top's netlist, reads the flat latencies in sta with the tile's routed
+netlist and SS extraction in each slot (``flow/flat_clock.tcl``), and
+groups the clock pins by tile, memories and top registers. Each round moves
+the delay stages that clock one group alone to a faster or slower flavour
+of the same footprint (SLVT for late groups, RVT for early ones), up to
+three rounds, until the flat spread is within 85 ps at SS, and takes a
+swap back where setup or hold would fall below the smaller of its current
+value and the ECO margin. No cell moves and no wire changes. Ahead of the
+balance, 5_skew lifts setup to its margin of 3 ps by faster flavours on the
+worst path (none needed here, at +4.7 ps), and after it the port
+registers are brought within 30 ps of their mean as before.
+
+Clean build (run top_signoff_8)
+===============================
+
+The whole flow was run again from a clean clone of commit 9f5b588 with an
+empty build folder (``make -j2 signoff``, runs/release_1_0.rst). The tile
+came out with the figures of tile_signoff_2. The top's clock tree gave the
+worst slack of run top-cts-5 (+13.8 ps setup, +9.9 ps hold), and its routed
+top read, stage by stage::
+
+    5_route  worst slack +4.0 ps setup, -22.7 ps hold (flow's extraction), 0 violations
+    ECO start: setup 7.6 ps at SS, hold -10.4 ps at FF, 75 pins over slew, 0 over capacitance, 0 clock nets over
+    ECO repair: setup 8.3 ps at SS, hold 6.4 ps at FF, 10 pins over slew, 0 over capacitance, 0 clock nets over
+    ECO start: setup 8.4 ps at SS, hold -0.8 ps at FF, 8 pins over slew, 0 over capacitance, 0 clock nets over
+    ECO repair: setup 17.6 ps at SS, hold 6.0 ps at FF, 8 pins over slew, 0 over capacitance, 0 clock nets over
+    ECO vt repair: setup 17.6 ps at SS, hold 5.2 ps at FF, 12 swaps, 22 pins over 288.0 ps, 5 over the limit of 320.0 ps
+    ECO slew start: setup 17.6 ps at SS, hold 5.2 ps at FF, 22 load pins over 288.0 ps
+
+The 22 load pins that the faster flavours left over the limit less the
+margin lie on 22 nets: 18 gradient nets from the tiles to the reduction's
+first registers (tile_grad), three nets into the gradient-error registers
+tile_gx[25], [28] and [30], and the scan input of tile_x[18]. 5_slew gave
+them 31 repeaters along their L paths.
+
+The 5_slew stage of this build routed on four threads (its script did not
+read the routing thread count, mended in commit 62ec0e3), and its detailed
+route was still running when this record was written.
+
+5_skew, the finish and the top's whole sign-off run were not reached on
+this build, so its flat skew, flat hold and slew figures are not known.
+
 Before and after
 ================
 
@@ -254,9 +330,6 @@ hold buffers after the tree       2,352                   3,012                 
 power, workload, TT (estimate)    173.0 mW                177.8 mW                .
 ================================  ======================  ======================  ==============
 
-Not done: a second route of the top with the tiles balanced on the routed
-extraction, the repeater stage with a pin-access retry, and ``make
-signoff`` from a clean checkout of this commit. A clean clone started on
-commit c040600 rebuilt the tile identically to the working build and was
-stopped during its top route, since two routes at once ran out of memory
-headroom and neither would have finished in time.
+Not done: a whole run of the top with 5_slew and 5_skew in its flow, and
+``make signoff`` from a clean checkout through to the top's verdict. The
+clean build of commit 9f5b588 reached 5_slew (section "Clean build").

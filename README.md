@@ -46,38 +46,54 @@ they are estimates.
 
 ## Status
 
-The design is not signed off. nlc_tile passed a whole `signoff run` at
-58% utilization (SIGNOFF PASS, run tile_signoff_2). nlc_top's whole run
-top_signoff_7 ended SIGNOFF OPEN with 28 groups passed, among them slack,
+The design is not signed off. nlc_tile is: it passed a whole `signoff run`
+at 58% utilization (SIGNOFF PASS, run tile_signoff_2), and again, with the
+same figures, in the clean build of commit 9f5b588 (run tile_signoff_3),
+where `signoff run --release` of the tile also gave SIGNOFF PASS
+(runs/release_1_0.rst). nlc_top is not signed off. Its last whole run,
+top_signoff_7, ended SIGNOFF OPEN with 28 groups passed, among them slack,
 clocks, ir, routing, drc, lvs, grid, power and the die-area goal, and one
-item open in signoff/pending:
+group open:
 
 - electrical: two pins over the 0.32 ns slew limit at SS (tile_gx[24]_reg/D
   0.476 ns and _22558_/A 0.327 ns), on nets of about 100 um between the top
-  region and the channels. Two ECO rounds and the 5_vt flavour swaps left
-  them, and a stage that puts one repeater on each such net stopped on a
-  lost pin access in its incremental route.
+  region and the channels.
 
-The project's checks on the final netlists and layouts pass but one: scan
-shift of both levels (4 and 37 chains), the four-state reset (0 of 47
+On that run's netlists and layouts the project's checks passed but one:
+scan shift of both levels (4 and 37 chains), the four-state reset (0 of 47
 control outputs unknown), the hold-signal report, the Vt mix, the IR split
 (2.495% VDD, 2.355% VSS over both levels), the abstracts' pin access and the
-floorplan checks of both levels. Flat timing misses (signoff/pending row
-flat_timing): the smp_clk skew over every register and memory clock pin is
-113.6 ps at SS against 100 ps, and flat hold is -15.0 ps at FF at tile 4's
-sample inputs, because the routed tile spokes arrive later than the clock
-tree builder's estimate on placement. The record of this closure, class by
-class, is runs/top_closure.rst.
+floorplan checks of both levels. Flat timing missed: the smp_clk skew over
+every register and memory clock pin was 113.6 ps at SS against 100 ps, flat
+setup -1.6 ps at SS and flat hold -15.0 ps at FF at tile 4's sample inputs.
 
-`make handoff` wrote both levels' views from these builds into
-build/handoff (24 files): GDS, abstract LEF with a window at every signal
-pin, Liberty and SPEF at SS, TT and FF, the final netlists, the func and
-shift SDC with every value resolved (they read no other file), and the run
-record. Release 1.0 has not been made.
+Two ECO stages were added to the top's flow for these misses and tried on
+run top_signoff_7's database (runs/top_closure.rst): 5_slew, repeaters along
+an L path on every net still over the slew limit less 10% (0 pins over the
+limit after it, setup +4.7 ps at SS, hold +2.7 ps at FF), and 5_skew, which
+balances tiles, memories and top registers on the flat latencies by faster
+or slower flavours of their own clock stages (flat skew 113.6 to 84.6 ps at
+SS). On the strength of those trials signoff/pending holds no row: a whole
+run of the rebuilt top must pass every check, and none has been made yet.
+The flat hold at FF after 5_skew has not been measured by a whole check.
 
-`make signoff` was not run from a clean checkout of this commit. A clean
-clone of commit c040600 rebuilt the tile to the same layout as the working
-build and was stopped during the top's route.
+The top's clean build, from commit 9f5b588 with an empty build folder
+(`make -j2 signoff`), reached the 5_slew stage: its route and the two ECO
+rounds routed clean (0 violations) with setup +17.6 ps at SS and hold
++5.2 ps at FF after the second round, and 5_vt left 22 load pins over the
+limit less the margin (5 over 0.32 ns) for 5_slew. That stage, 5_skew, the
+finish, the top's sign-off run and the project's checks on that build were
+not completed. The 5_slew route of that build ran on four threads, not the
+twelve of its make rule, because its script did not read the routing thread
+count; commit 62ec0e3 mends the script, which makes a build of a later
+commit redo 5_slew and the stages after it. The record of the closure,
+class by class, is runs/top_closure.rst.
+
+`make handoff` wrote both levels' views from the builds of runs
+tile_signoff_2 and top_signoff_7 into build/handoff (24 files): GDS,
+abstract LEF with a window at every signal pin, Liberty and SPEF at SS, TT
+and FF, the final netlists, the func and shift SDC with every value resolved
+(they read no other file), and the run record.
 
 The RTL is frozen at commit 39a2e26 (the last change under rtl/), and the
 freeze fixes the die outline of nlc_top at 311.202 x 248.940 um (1.2501 to
@@ -93,6 +109,19 @@ levels (bench, mutants, coverage), the tile flow through placement with its
 own checks for unconstrained endpoints, unmatched constraints, illegal
 macros and unconnected supplies, `signoff run --early` at both levels, the
 floorplan and scan check with its failing case, and the mutant proofs.
+
+## Release 1.0
+
+Release 1.0 has not been made. Its record, runs/release_1_0.rst, holds what
+ran from the clean checkout of commit 9f5b588: the tile's flow, its whole
+sign-off (SIGNOFF PASS) and its `signoff run --release` (SIGNOFF PASS), and
+the top's flow up to its 5_slew stage. Still to run for the release: the
+top's flow to the end, its whole sign-off and the project's checks on the
+final netlists and layouts (`make signoff`), `make handoff`, and `signoff
+run --release` of nlc_top. The items open against the release are the
+top's electrical and flat timing figures above, which signoff/pending does
+not list, since the rebuilt top is expected to pass them; a whole run
+decides.
 
 ## Use
 
@@ -110,7 +139,7 @@ and reset simulations.
 | `make tile-place`, `make top-place` | the flow of one level up to placement |
 | `make tile-final`, `make top-final` | the flow of one level to GDS and its views (LEF, Liberty per corner, netlist, SPEF) |
 | `make handoff` | both levels to GDS, then their hand-off views in build/handoff (integration notes, section 1) |
-| `make signoff` | every level to GDS, then the `signoff` command at each level and the project's own checks; every step runs, and the target fails at the end if one did |
+| `make signoff` | every level to GDS, then the `signoff` command at each level and the project's own checks; every step runs, and the target fails at the end if one did. `make -j2 signoff` runs the tile's sign-off while the top is built |
 | `make formal` | the proofs that mutants 3, 15 and 29 change no output, with a failing case for each |
 | `make top-picture` | the picture above, from the routed top |
 
