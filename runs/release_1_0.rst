@@ -36,14 +36,15 @@ Command                                                               Time      
 ``make -j2 signoff``: top route (5_route, twelve threads)             14:05 - 15:28  0 violations
 ``make -j2 signoff``: top ECO rounds (5_eco, 5_eco2)                  15:29 - 16:56  0 violations each
 ``make -j2 signoff``: top flavour swaps (5_vt)                        16:56 - 16:57  12 swaps
-``make -j2 signoff``: top repeaters (5_slew, four threads)            from 16:57     not completed
+``make -j2 signoff``: top repeaters (5_slew, four threads)            16:57 - 18:41  31 repeaters, 4 pins over
+``make -j2 signoff``: top clock balance (5_skew), finish, GDS, views  18:41 - 18:55  flat spread 202.2 ps at SS
+``make -j2 signoff``: ``signoff run signoff/nlc_top.toml``            from 18:55     see Verdicts
 ====================================================================  =============  ==============================
 
-The top's 5_slew stage was still in its detailed route when this record
-was written, and the stages after it (5_skew, finish, GDS, views), the
-top's whole sign-off, the project's checks (``make checks tile-check-final
-top-check``), ``make handoff`` and ``signoff run --release`` of nlc_top
-were not run on this build.
+The top's whole run (top_signoff_8) was still running when this record was
+written; the project's checks (``make checks tile-check-final top-check``)
+follow it in ``make signoff``. ``make handoff`` and ``signoff run
+--release`` of nlc_top were not run on this build.
 
 Verdicts
 --------
@@ -63,9 +64,15 @@ The tile's figures equal those of run tile_signoff_2 and of runs/signoff.csv
 power 12.806 mW, IR drop 0.228% VDD, 0 slew pins over with 0.211 ns the
 worst, port skew 15.0 ps at SS, clock-pin slew 17.1 ps at TT).
 
-nlc_top: no verdict on this build. Its stage figures, from the flow's own
-reports and the ECO stages' lines, are in runs/top_closure.rst (section
-"Clean build").
+nlc_top (top_signoff_8), groups ended when this record was written::
+
+    FAIL  parasitics   0 of 3 items passed (31 of 28966 loaded nets, the 5_slew repeaters' outputs)
+    FAIL  electrical   9 of 13 items passed (4 pins over 0.32 ns at SS, worst eco_slew_1116263/A 0.4115 ns)
+    PASS  slack        42 of 42 items passed
+    PASS  gatesim, crossings, grid, mutants, equiv, structure, macros, corners, power
+
+Its stage figures, from the flow's own reports and the ECO stages' lines,
+are in runs/top_closure.rst (section "Clean build").
 
 Figures against the README
 --------------------------
@@ -81,9 +88,10 @@ and were not compared, since this build's top did not reach sign-off.
 Open items
 ----------
 
-- The top's flow from 5_slew to its views, its whole sign-off, the
-  project's checks, ``make handoff`` and the top's release run: not run on
-  this build.
+- nlc_top: slew (4 pins), parasitics (31 repeater nets) and flat skew
+  (202.2 ps at SS, tile 0 late), in signoff/pending; the top's verdict, the
+  project's checks on this build, ``make handoff`` and the top's release
+  run are not recorded here.
 - The flow of commit 9f5b588 routes 5_slew on four threads, not twelve
   (mended in commit 62ec0e3, which changes 5_slew's inputs).
 - The lock check had nothing to compare in the clone (N/A), as on CI;

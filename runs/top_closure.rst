@@ -297,12 +297,49 @@ first registers (tile_grad), three nets into the gradient-error registers
 tile_gx[25], [28] and [30], and the scan input of tile_x[18]. 5_slew gave
 them 31 repeaters along their L paths.
 
-The 5_slew stage of this build routed on four threads (its script did not
-read the routing thread count, mended in commit 62ec0e3), and its detailed
-route was still running when this record was written.
+The stage routed on four threads (its script did not read the routing
+thread count, mended in commit 62ec0e3) and ended with the route clean (0
+violations)::
 
-5_skew, the finish and the top's whole sign-off run were not reached on
-this build, so its flat skew, flat hold and slew figures are not known.
+    ECO slew repair: setup 16.4 ps at SS, hold 4.6 ps at FF, 31 repeaters, 4 pins over the limit of 320.0 ps
+
+5_skew then read the flat clock arrivals on that database::
+
+    ECO flat before: smp_clk spread 229.5 ps at SS, 437.5 ps at u_delay_buffer.g_bank[1].g_column[0].u_sram.u_macro/rclk
+                     to 667.1 ps at g_tile[0].u_tile/adapt_q_reg/CLK
+    ECO flat before:   tile0   642.9 to 667.1 ps, mean 652.0 ps
+    ECO flat before:   tile3   473.9 to 497.9 ps, mean 483.1 ps
+    ECO flat before:   memory  437.5 to 444.3 ps, mean 440.3 ps
+    ECO flat round 1: smp_clk spread 202.2 ps at SS, 440.3 ps at ...g_column[2].u_sram.u_macro/rclk
+                      to 642.5 ps at g_tile[0].u_tile/adapt_q_reg/CLK
+
+Rounds 2 and 3 changed nothing. Tile 0 arrives about 170 ps after the
+other tiles. A timing report on the 5_slew database at SS shows why: the
+last buffer of tile 0's delay chain, smp_clk_delay_89922, stands at (100.7,
+94.2) um, north-east of tile 0, and its net to the tile's clock pin on the
+tile's south edge carries 47.7 fF, with 115 ps of wire delay and a slew of
+384 ps at the pin, which the tile's first buffer stretches again. The
+buffer stands at the same place in the clock tree database (4_cts), so the
+tree builder left it there; why run top_signoff_7's tile 0 did not arrive
+this late has not been looked into. The fix belongs in the tree script
+(``flow/nlc_top/clock.tcl``): the last stage of each tile's chain beside
+the tile's clock pin.
+
+The top's whole run on this build (top_signoff_8, started by ``make -j2
+signoff`` at 18:55) read, among its first groups::
+
+    FAIL  parasitics   0 of 3 items passed
+          fail SS: 31 of 28966 loaded nets have no or partial parasitics (unrouted or open?): eco_slew_net_116245, ...
+    FAIL  electrical   9 of 13 items passed
+          fail slew/func/SS: 4 pins over; worst eco_slew_1116263/A 0.4115 ns (at most 0.32), eco_slew_616258/A 0.4015 ns
+    PASS  slack        42 of 42 items passed
+
+The 31 nets without full parasitics are the output nets of the 31
+repeaters of 5_slew: the stage creates those nets after the global route
+that it routes again from, and whether they were routed at all has not
+yet been checked. The four slew pins are inputs of the repeaters themselves;
+their cause has not been looked into. These three misses stand in
+signoff/pending.
 
 Before and after
 ================
@@ -330,6 +367,7 @@ hold buffers after the tree       2,352                   3,012                 
 power, workload, TT (estimate)    173.0 mW                177.8 mW                .
 ================================  ======================  ======================  ==============
 
-Not done: a whole run of the top with 5_slew and 5_skew in its flow, and
-``make signoff`` from a clean checkout through to the top's verdict. The
-clean build of commit 9f5b588 reached 5_slew (section "Clean build").
+Not done: a passing whole run of the top with 5_slew and 5_skew in its
+flow. The clean build of commit 9f5b588 (section "Clean build") misses
+slew (4 pins), parasitics (31 repeater nets) and flat skew (202.2 ps at
+SS), which stand in signoff/pending.

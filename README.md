@@ -73,21 +73,26 @@ an L path on every net still over the slew limit less 10% (0 pins over the
 limit after it, setup +4.7 ps at SS, hold +2.7 ps at FF), and 5_skew, which
 balances tiles, memories and top registers on the flat latencies by faster
 or slower flavours of their own clock stages (flat skew 113.6 to 84.6 ps at
-SS). On the strength of those trials signoff/pending holds no row: a whole
-run of the rebuilt top must pass every check, and none has been made yet.
-The flat hold at FF after 5_skew has not been measured by a whole check.
+SS). The flat hold at FF after 5_skew has not been measured by a whole
+check.
 
 The top's clean build, from commit 9f5b588 with an empty build folder
-(`make -j2 signoff`), reached the 5_slew stage: its route and the two ECO
-rounds routed clean (0 violations) with setup +17.6 ps at SS and hold
-+5.2 ps at FF after the second round, and 5_vt left 22 load pins over the
-limit less the margin (5 over 0.32 ns) for 5_slew. That stage, 5_skew, the
-finish, the top's sign-off run and the project's checks on that build were
-not completed. The 5_slew route of that build ran on four threads, not the
-twelve of its make rule, because its script did not read the routing thread
-count; commit 62ec0e3 mends the script, which makes a build of a later
-commit redo 5_slew and the stages after it. The record of the closure,
-class by class, is runs/top_closure.rst.
+(`make -j2 signoff`), ran through every stage to its views. Its route and
+two ECO rounds routed clean with setup +17.6 ps at SS and hold +5.2 ps at
+FF, but the trials did not carry over: 5_slew left 4 pins over the limit,
+and 5_skew found tile 0 about 170 ps later than the other tiles (flat
+spread 229.5 ps at SS, 202.2 ps after its rounds), because the last buffer
+of tile 0's clock chain stands north-east of the tile and drives 47.7 fF to
+its clock pin on the south edge. The top's whole run on that build
+(top_signoff_8) failed parasitics (the 31 output nets of the 5_slew
+repeaters have no full parasitics), electrical (4 pins over 0.32 ns at SS,
+worst 0.4115 ns) and passed slack, among the groups that had ended when
+this was written. These three misses stand in signoff/pending. The 5_slew
+route of that build ran on four threads, not the twelve of its make rule,
+because its script did not read the routing thread count; commit 62ec0e3
+mends the script, which makes a build of a later commit redo 5_slew and
+the stages after it. The record of the closure, class by class, is
+runs/top_closure.rst.
 
 `make handoff` wrote both levels' views from the builds of runs
 tile_signoff_2 and top_signoff_7 into build/handoff (24 files): GDS,
@@ -115,13 +120,12 @@ floorplan and scan check with its failing case, and the mutant proofs.
 Release 1.0 has not been made. Its record, runs/release_1_0.rst, holds what
 ran from the clean checkout of commit 9f5b588: the tile's flow, its whole
 sign-off (SIGNOFF PASS) and its `signoff run --release` (SIGNOFF PASS), and
-the top's flow up to its 5_slew stage. Still to run for the release: the
-top's flow to the end, its whole sign-off and the project's checks on the
-final netlists and layouts (`make signoff`), `make handoff`, and `signoff
-run --release` of nlc_top. The items open against the release are the
-top's electrical and flat timing figures above, which signoff/pending does
-not list, since the rebuilt top is expected to pass them; a whole run
-decides.
+the top's flow to its views and the start of its whole sign-off. Still to
+do for the release: mend the top's three misses (signoff/pending rows
+nlc_top:electrical, nlc_top:parasitics and flat_timing, with their figures
+above), then the top's whole sign-off and the project's checks on the final
+netlists and layouts (`make signoff`), `make handoff`, and `signoff run
+--release` of nlc_top.
 
 ## Use
 
