@@ -335,9 +335,14 @@ signoff`` at 18:55) read, among its first groups::
     PASS  slack        42 of 42 items passed
 
 The 31 nets without full parasitics are the output nets of the 31
-repeaters of 5_slew: the stage creates those nets after the global route
-that it routes again from, and whether they were routed at all has not
-yet been checked. The four slew pins are inputs of the repeaters themselves;
+repeaters of 5_slew. A query of the 5_slew and 6_final databases finds no
+wire on any of them: the stage leaves the nets that it creates unrouted,
+so each repeater's output is open, and the detailed route that reported 0
+violations never saw them. The same stage tried on run top_signoff_7's
+database above was judged by its route's violation count only, which hid
+this. The fix belongs in ``flow/eco_slew.tcl``: global routes for the new
+nets before the detailed route, and a count of unrouted nets that fails
+the stage. The four slew pins are inputs of the repeaters themselves;
 their cause has not been looked into. These three misses stand in
 signoff/pending.
 

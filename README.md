@@ -85,7 +85,7 @@ spread 229.5 ps at SS, 202.2 ps after its rounds), because the last buffer
 of tile 0's clock chain stands north-east of the tile and drives 47.7 fF to
 its clock pin on the south edge. The top's whole run on that build
 (top_signoff_8) failed parasitics (the 31 output nets of the 5_slew
-repeaters have no full parasitics), electrical (4 pins over 0.32 ns at SS,
+repeaters have no wire: the stage leaves them unrouted), electrical (4 pins over 0.32 ns at SS,
 worst 0.4115 ns) and passed slack, among the groups that had ended when
 this was written. These three misses stand in signoff/pending. The 5_slew
 route of that build ran on four threads, not the twelve of its make rule,
