@@ -333,6 +333,10 @@ signoff`` at 18:55) read, among its first groups::
     FAIL  electrical   9 of 13 items passed
           fail slew/func/SS: 4 pins over; worst eco_slew_1116263/A 0.4115 ns (at most 0.32), eco_slew_616258/A 0.4015 ns
     PASS  slack        42 of 42 items passed
+    FAIL  lvs          6 of 7 items passed
+          fail opens: 31 of 28968 nets open: eco_slew_net_1416258 (eco_slew_1416266/Y on M1 at 242.390 90.954 um
+          does not reach place7607/A), ...
+    FAIL  routing      5 of 6 items passed (the same 31 nets open)
 
 The 31 nets without full parasitics are the output nets of the 31
 repeaters of 5_slew. A query of the 5_slew and 6_final databases finds no
@@ -343,7 +347,7 @@ database above was judged by its route's violation count only, which hid
 this. The fix belongs in ``flow/eco_slew.tcl``: global routes for the new
 nets before the detailed route, and a count of unrouted nets that fails
 the stage. The four slew pins are inputs of the repeaters themselves;
-their cause has not been looked into. These three misses stand in
+their cause has not been looked into. These misses stand in
 signoff/pending.
 
 Before and after
@@ -374,5 +378,5 @@ power, workload, TT (estimate)    173.0 mW                177.8 mW              
 
 Not done: a passing whole run of the top with 5_slew and 5_skew in its
 flow. The clean build of commit 9f5b588 (section "Clean build") misses
-slew (4 pins), parasitics (31 repeater nets) and flat skew (202.2 ps at
-SS), which stand in signoff/pending.
+slew (4 pins), the 31 open repeater nets (parasitics, lvs, routing) and
+flat skew (202.2 ps at SS), which stand in signoff/pending.

@@ -85,9 +85,11 @@ spread 229.5 ps at SS, 202.2 ps after its rounds), because the last buffer
 of tile 0's clock chain stands north-east of the tile and drives 47.7 fF to
 its clock pin on the south edge. The top's whole run on that build
 (top_signoff_8) failed parasitics (the 31 output nets of the 5_slew
-repeaters have no wire: the stage leaves them unrouted), electrical (4 pins over 0.32 ns at SS,
-worst 0.4115 ns) and passed slack, among the groups that had ended when
-this was written. These three misses stand in signoff/pending. The 5_slew
+repeaters have no wire: the stage leaves them unrouted), lvs and routing on
+the same 31 open nets, and electrical (4 pins over 0.32 ns at SS, worst
+0.4115 ns); it passed slack, clocks, ir and power among the groups
+that had ended when this was written. These misses stand in
+signoff/pending. The 5_slew
 route of that build ran on four threads, not the twelve of its make rule,
 because its script did not read the routing thread count; commit 62ec0e3
 mends the script, which makes a build of a later commit redo 5_slew and
@@ -121,8 +123,9 @@ Release 1.0 has not been made. Its record, runs/release_1_0.rst, holds what
 ran from the clean checkout of commit 9f5b588: the tile's flow, its whole
 sign-off (SIGNOFF PASS) and its `signoff run --release` (SIGNOFF PASS), and
 the top's flow to its views and the start of its whole sign-off. Still to
-do for the release: mend the top's three misses (signoff/pending rows
-nlc_top:electrical, nlc_top:parasitics and flat_timing, with their figures
+do for the release: mend the top's misses (signoff/pending rows
+nlc_top:electrical, nlc_top:parasitics, nlc_top:lvs, nlc_top:routing and
+flat_timing, with their figures
 above), then the top's whole sign-off and the project's checks on the final
 netlists and layouts (`make signoff`), `make handoff`, and `signoff run
 --release` of nlc_top.
