@@ -38,12 +38,12 @@ Command                                                               Time      
 ``make -j2 signoff``: top flavour swaps (5_vt)                        16:56 - 16:57  12 swaps
 ``make -j2 signoff``: top repeaters (5_slew, four threads)            16:57 - 18:41  31 repeaters, 4 pins over
 ``make -j2 signoff``: top clock balance (5_skew), finish, GDS, views  18:41 - 18:55  flat spread 202.2 ps at SS
-``make -j2 signoff``: ``signoff run signoff/nlc_top.toml``            from 18:55     see Verdicts
+``make -j2 signoff``: ``signoff run signoff/nlc_top.toml``            18:55 - 19:13  SIGNOFF FAIL (top_signoff_8)
 ====================================================================  =============  ==============================
 
-The top's whole run (top_signoff_8) was still running when this record was
-written; the project's checks (``make checks tile-check-final top-check``)
-follow it in ``make signoff``. ``make handoff`` and ``signoff run
+The top's whole run (top_signoff_8) ended at 19:13 with SIGNOFF FAIL; the
+project's checks (``make checks tile-check-final top-check``) followed it
+in ``make signoff`` and had not finished when this record was written. ``make handoff`` and ``signoff run
 --release`` of nlc_top were not run on this build.
 
 Verdicts
@@ -64,7 +64,12 @@ The tile's figures equal those of run tile_signoff_2 and of runs/signoff.csv
 power 12.806 mW, IR drop 0.228% VDD, 0 slew pins over with 0.211 ns the
 worst, port skew 15.0 ps at SS, clock-pin slew 17.1 ps at TT).
 
-nlc_top (top_signoff_8), groups ended when this record was written::
+nlc_top (top_signoff_8)::
+
+    SIGNOFF FAIL nlc_top (not signed off): 24 passed; failed: routing, lvs, parasitics, electrical, record;
+    not applicable: lock, frozen, antenna, rebuilt, faults
+
+with these groups among them::
 
     FAIL  parasitics   0 of 3 items passed (31 of 28966 loaded nets, the 5_slew repeaters' outputs)
     FAIL  electrical   9 of 13 items passed (4 pins over 0.32 ns at SS, worst eco_slew_1116263/A 0.4115 ns)

@@ -326,7 +326,17 @@ this late has not been looked into. The fix belongs in the tree script
 the tile's clock pin.
 
 The top's whole run on this build (top_signoff_8, started by ``make -j2
-signoff`` at 18:55) read, among its first groups::
+signoff`` at 18:55) ended::
+
+    SIGNOFF FAIL nlc_top (not signed off): 24 passed; failed: routing, lvs, parasitics, electrical, record;
+    not applicable: lock, frozen, antenna, rebuilt, faults
+
+with setup +16.4 ps at SS and hold +4.6 ps at FF over every corner and
+mode, static IR 2.269%, power 178.2 mW (estimate), port skew 40.9 ps and
+clock-pin slew 49.3 ps at TT, and 0 DRC violations. The record check failed
+on cell area (4,127.9 against 3,998.8 um2) and wire length (640,110
+against 627,526 um), which moved with 5_slew and 5_skew. Its failing
+groups read::
 
     FAIL  parasitics   0 of 3 items passed
           fail SS: 31 of 28966 loaded nets have no or partial parasitics (unrouted or open?): eco_slew_net_116245, ...

@@ -50,8 +50,8 @@ The design is not signed off. nlc_tile is: it passed a whole `signoff run`
 at 58% utilization (SIGNOFF PASS, run tile_signoff_2), and again, with the
 same figures, in the clean build of commit 9f5b588 (run tile_signoff_3),
 where `signoff run --release` of the tile also gave SIGNOFF PASS
-(runs/release_1_0.rst). nlc_top is not signed off. Its last whole run,
-top_signoff_7, ended SIGNOFF OPEN with 28 groups passed, among them slack,
+(runs/release_1_0.rst). nlc_top is not signed off. The whole run of its
+earlier build, top_signoff_7, ended SIGNOFF OPEN with 28 groups passed, among them slack,
 clocks, ir, routing, drc, lvs, grid, power and the die-area goal, and one
 group open:
 
@@ -87,9 +87,12 @@ its clock pin on the south edge. The top's whole run on that build
 (top_signoff_8) failed parasitics (the 31 output nets of the 5_slew
 repeaters have no wire: the stage leaves them unrouted), lvs and routing on
 the same 31 open nets, and electrical (4 pins over 0.32 ns at SS, worst
-0.4115 ns); it passed slack, clocks, ir and power among the groups
-that had ended when this was written. These misses stand in
-signoff/pending. The 5_slew
+0.4115 ns), and ended SIGNOFF FAIL with 24 groups passed, among them
+slack (setup +16.4 ps at SS, hold +4.6 ps at FF), clocks, ir (2.269%), drc
+and power (178.2 mW). Its record check failed too, on cell area and wire
+length, which moved with the new stages. These misses stand in
+signoff/pending. The project's checks on that build had not finished
+when this was written. The 5_slew
 route of that build ran on four threads, not the twelve of its make rule,
 because its script did not read the routing thread count; commit 62ec0e3
 mends the script, which makes a build of a later commit redo 5_slew and
@@ -124,8 +127,8 @@ ran from the clean checkout of commit 9f5b588: the tile's flow, its whole
 sign-off (SIGNOFF PASS) and its `signoff run --release` (SIGNOFF PASS), and
 the top's flow to its views and the start of its whole sign-off. Still to
 do for the release: mend the top's misses (signoff/pending rows
-nlc_top:electrical, nlc_top:parasitics, nlc_top:lvs, nlc_top:routing and
-flat_timing, with their figures
+nlc_top:electrical, nlc_top:parasitics, nlc_top:lvs, nlc_top:routing,
+nlc_top:record and flat_timing, with their figures
 above), then the top's whole sign-off and the project's checks on the final
 netlists and layouts (`make signoff`), `make handoff`, and `signoff run
 --release` of nlc_top.
