@@ -9,10 +9,14 @@
 # Each net whose load reads over the limit less eco_slew_margin percent on
 # the extraction gets repeaters along an L-shaped path from driver to load,
 # one every eco_slew_span um (see below).
-# The new cells alone are legalized, every wire is routed again on its
-# global route, as in the ECO rounds, and the result is extracted.
+# The repeaters are inserted inside the global router's incremental window,
+# so that their nets get global routes; the new cells alone are legalized,
+# every wire is routed again on its global route, as in the ECO rounds, and
+# the stage stops if any net with two or more pins is left without a wire.
+# The result is extracted.
 source flow/lib/platform.tcl
 source flow/lib/stage.tcl
+source flow/lib/routed.tcl
 
 # The make rule routes this stage on the routing thread count
 if {[info exists ::env(FLOW_THREADS)]} {
@@ -82,6 +86,12 @@ puts [format "ECO slew start: setup %.1f ps at SS, hold %.1f ps at FF, %d load p
 # ----------------------------------------------------------------------------
 # Repeaters
 # ----------------------------------------------------------------------------
+# The global router records the nets that change from here on and routes
+# them at its incremental end. Nets made before this point get no route
+# guide, and the detailed router leaves them open without a violation: the
+# clean build of 9f5b588 ended with all 31 repeater output nets unrouted
+# and each repeater's input net routed on its old guide.
+global_route -start_incremental
 set existing [dict create]
 foreach inst [$block getInsts] {
     dict set existing [$inst getName] 1
@@ -189,7 +199,6 @@ if {[catch {check_placement -verbose} message]} {
 # The cut nets get global routes; then every signal and clock wire is routed
 # again on its global route, since routing the cut nets alone stopped on a
 # lost pin access (DRT-1231) beside a new repeater.
-global_route -start_incremental
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -236,6 +245,7 @@ if {$route_failed} {
     global_route -end_incremental
     detailed_route -output_drc $report_dir/${eco_target}_drc.rpt -verbose 1
 }
+require_routed $block "ECO slew route"
 check_supply
 save_stage $eco_target
 

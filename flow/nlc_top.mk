@@ -49,7 +49,8 @@ TOP_ROUTE_INPUTS     := $(TOP_BUILD)/4_cts.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) 
 TOP_ECO_INPUTS       := $(TOP_BUILD)/5_route.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/names.tcl flow/eco.tcl
 TOP_ECO2_INPUTS      := $(TOP_BUILD)/5_eco.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/eco.tcl
 TOP_VT_INPUTS        := $(TOP_BUILD)/5_eco2.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/eco_vt.tcl
-TOP_SLEW_INPUTS      := $(TOP_BUILD)/5_vt.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/eco_slew.tcl
+TOP_SLEW_INPUTS      := $(TOP_BUILD)/5_vt.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/eco_slew.tcl \
+                        flow/lib/routed.tcl
 TOP_SKEW_INPUTS      := $(TOP_BUILD)/5_slew.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/eco_skew.tcl \
                         flow/eco_skew_flat.tcl flow/flat_clock.tcl $(TOP_TILE_FLAT)
 TOP_FINISH_INPUTS    := $(TOP_BUILD)/5_skew.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/finish.tcl
