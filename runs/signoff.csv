@@ -15,16 +15,16 @@ nlc_tile,timed_endpoints,5706
 nlc_tile,wire_length_um,69996
 nlc_top,bench_sample_latency_cycles,10
 nlc_top,bench_samples_per_cycle,32
-nlc_top,cell_area_um2,3998.75
+nlc_top,cell_area_um2,4127.86
 nlc_top,core_area_um2,76866.8
 nlc_top,die_area_um2,77470.6
 nlc_top,excepted_endpoints,1048
 nlc_top,exceptions,17
-nlc_top,hold_slack_ns,0.002998
+nlc_top,hold_slack_ns,0.004461
 nlc_top,max_delays_ns,14.941
 nlc_top,period_ns,0.941
-nlc_top,power_mw,177.823
-nlc_top,setup_slack_ns,0.00069
+nlc_top,power_mw,178.187
+nlc_top,setup_slack_ns,0.016514
 nlc_top,synth_cells,15688
 nlc_top,timed_endpoints,23415
-nlc_top,wire_length_um,627526
+nlc_top,wire_length_um,639497
