@@ -86,20 +86,20 @@ other. smp_rst_n must be held low for at least 16 smp_clk cycles and at least
 12 ns, and ring_rst_n for at least four ring_clk cycles. Either can be
 asserted alone.
 
-The clock arrivals of the routed top (run top_signoff_7, slow corner) are
+The clock arrivals of the routed top (run top_signoff_10, slow corner) are
 listed in the following table. The mean arrival at the port registers is the
 reference of every port budget in section 4.
 
 ==========================================  ======================================
 Figure                                      Value
 ==========================================  ======================================
-smp_clk mean arrival at port registers      485.8 ps at SS, 299.2 ps at FF
-smp_clk port register skew                  38.4 ps at SS, 35.4 ps at FF (47.05 ps)
-ring_clk mean arrival at port registers     105.4 ps at SS
-clock-pin slew                              47.6 ps at TT (60 ps)
-skew over every smp_clk register and        113.6 ps at SS, 89.6 ps at FF, flat;
-memory of both levels                       over the 100 ps target at SS (open)
-memories ahead of the registers' mean       58.6 to 63.8 ps at SS
+smp_clk mean arrival at port registers      479.4 ps at SS, 294.5 ps at FF
+smp_clk port register skew                  41.5 ps at SS, 36.9 ps at FF (47.05 ps)
+ring_clk mean arrival at port registers     105.3 ps at SS
+clock-pin slew                              49.8 ps at TT (60 ps)
+skew over every smp_clk register and        202.5 ps at SS, 180.1 ps at FF, flat;
+memory of both levels                       over the 100 ps target (open)
+memories ahead of the registers' mean       49.2 to 69.2 ps at SS
 ==========================================  ======================================
 
 4 Port timing
@@ -121,9 +121,16 @@ ring_out_data, ring_out_frame          2.0 ns output  south
 
 In shift mode every scan port is budgeted at 40% of the 10 ns period.
 
-Every port path meets its budget at SS and FF in both modes in run
-top_signoff_7. The least margins are +6.8 ps at SS on an output
-(scan_out[32]) and +27.7 ps at FF of output hold (out_data[198]).
+Every port path meets its budget at SS, TT and FF in both modes in run
+top_signoff_10. The least margins are +59.6 ps at SS on an output
+(scan_out[28]) and +29.2 ps at FF of output hold (out_data[198]).
+
+The skew target is missed at the top, flat (section 3): tile 0's registers
+are clocked about 170 ps after the other tiles', since the routed clock net
+into tile 0 takes a detour of about 240 um. Flat timing across both levels
+reads hold -12.4 ps at FF in func mode at tile 0's input registers
+(g_tile[0].u_tile/x_q[14]_reg/D) and -10.3 ps in shift mode. The block's
+timing views time each tile by its own view and do not show this.
 
 5 Floorplan and power
 =====================
@@ -142,8 +149,8 @@ memory has only an abstract view.
 Level              Outline                                Power, workload, TT
 =================  =====================================  ==============================
 nlc_tile           85.050 x 65.880 um (5,603.1 um2)       12.81 mW (tile_signoff_2)
-nlc_top            311.202 x 248.940 um (77,470.6 um2)    177.8 mW with eight tiles and
-                                                          eight memories (top_signoff_7)
+nlc_top            311.202 x 248.940 um (77,470.6 um2)    178.2 mW with eight tiles and
+                                                          eight memories (top_signoff_10)
 =================  =====================================  ==============================
 
 The keep-out occupies x 113.481 to 135.481 um and y 63.682 to 85.682 um of
@@ -154,6 +161,6 @@ VSS arrays offset by 25 um and aligned so that a bump of each rail lies over
 each of the two memory groups. The static IR drop of the top level was
 analysed with that bump map, and its limit is 2.7% of the supply, on top of
 0.3% inside each tile, so that the two add to at most 3% per rail. The
-drops read 2.267% (VDD) and 2.145% (VSS) at the top (top_signoff_7) and
-0.228% and 0.210% in the tile (tile_signoff_2), 2.495% and 2.355% together.
+drops read 2.269% (VDD) and 2.108% (VSS) at the top (top_signoff_10) and
+0.228% and 0.210% in the tile (tile_signoff_2), 2.497% and 2.319% together.
 They are estimates, since each memory counts at its model's typical power.

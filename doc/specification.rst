@@ -77,8 +77,8 @@ interface datasheet gives the resulting ports. Throughput stays 32 samples
 per cycle.
 
 The planned size is corrected to the measured one. The routed tile holds
-23,353 cells (tile_signoff_2), and all levels hold 212,789 cells with the
-top's repeaters and hold buffers (top_signoff_7), against the estimate of
+23,353 cells (tile_signoff_2), and all levels hold 214,050 cells with the
+top's repeaters and hold buffers (top_signoff_10), against the estimate of
 about 244,000, which the design cannot reach with the depth at its maximum.
 No logic is added to reach a count.
 
@@ -139,7 +139,11 @@ therefore reads the flat latencies in sta, with the tile's routed netlist and ex
 slot, and moves the delay stages that clock one tile, one memory or one top
 register alone to a faster or slower flavour of the same footprint until
 the flat spread is within 85 ps at SS, or until a move would cost setup or
-hold margin. No cell moves and no wire changes.
+hold margin. No cell moves and no wire changes. Flavours move a tile by
+about 25 ps at most. On the build of run top_signoff_10 the global route
+took the last clock net into tile 0 around the tile (about 240 um), tile 0
+arrived about 170 ps after the other tiles, and the flat skew read 202.5 ps
+at SS after 5_skew, a miss that stands open.
 
 The two clocks meet only in nlc_ring_slave. Every crossing is a two-flop
 synchronizer (nlc_sync) on a request, an acknowledge or the smp_clk reset, or

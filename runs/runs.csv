@@ -51,3 +51,6 @@ top-eco-13,nlc_top,4,ECO,,8.4,0.0,-0.8,,0,,,top_closure.rst
 top-eco-14,nlc_top,4,ECO,,17.6,0.0,5.2,,0,,,top_closure.rst
 top-slew-1,nlc_top,4,ECO,,16.4,0.0,4.6,,0,,,top_closure.rst
 top-signoff-8,nlc_top,4,sign-off,27226,16.4,0.0,4.6,,0,4127.9,,top_closure.rst
+top-slew-2,nlc_top,4,ECO,,16.5,0.0,4.5,,0,,,top_closure.rst
+top-signoff-9,nlc_top,4,sign-off,27226,16.5,0.0,4.5,,0,4127.9,,top_closure.rst
+top-signoff-10,nlc_top,4,sign-off,27226,16.5,0.0,4.5,,0,4127.9,,top_closure.rst

@@ -2,9 +2,9 @@
 .. top_closure.rst : nlc_top rebuilt on the resized tile, class by class
 .. ============================================================================
 
-=====================================================
+=======================================================
 nlc_top closure on the resized tile (run top_signoff_6)
-=====================================================
+=======================================================
 
 The top of run top_signoff_5 met every sign-off bar but static IR, and that
 only under the old memory counting (top_ir_recount). Three targets of the
@@ -316,14 +316,21 @@ violations)::
 Rounds 2 and 3 changed nothing. Tile 0 arrives about 170 ps after the
 other tiles. A timing report on the 5_slew database at SS shows why: the
 last buffer of tile 0's delay chain, smp_clk_delay_89922, stands at (100.7,
-94.2) um, north-east of tile 0, and its net to the tile's clock pin on the
-tile's south edge carries 47.7 fF, with 115 ps of wire delay and a slew of
-384 ps at the pin, which the tile's first buffer stretches again. The
-buffer stands at the same place in the clock tree database (4_cts), so the
-tree builder left it there; why run top_signoff_7's tile 0 did not arrive
-this late has not been looked into. The fix belongs in the tree script
-(``flow/nlc_top/clock.tcl``): the last stage of each tile's chain beside
-the tile's clock pin.
+94.2) um, north-east of tile 0, and its net to the tile's clock pin carries
+47.7 fF, with 115 ps of wire delay and a slew of 384 ps at the pin, which
+the tile's first buffer stretches again. Tile 0 is placed flipped (FS), so
+its clock pin, on the tile's south edge, faces north into the channel
+between tiles 0 and 2, at (48.3, 88.2) um, 58 um from the buffer. The
+route guides of 5_route show the detour: the global router took the net
+down the east side of tile 0 on M2 and M3, west below it at y = 18 um, up
+its west side on M7 and east again to the pin, about 240 um of wire and
+42.9 fF in the SS extraction of top_signoff_8, where the other tiles' last
+nets span 10 to 68 um and carry 1.5 to 25.5 fF. The channel between tiles 0 and 2 is filled
+by the two tiles' per-tile registers and their pin nets, and the clock net
+has no precedence in global routing. Why run top_signoff_7's tile 0 did
+not arrive this late has not been looked into (its route ran on eight
+threads, this one on twelve). Putting the last stage beside the pin would
+not remove the detour, which would then lie in front of the chain.
 
 The top's whole run on this build (top_signoff_8, started by ``make -j2
 signoff`` at 18:55) ended::
@@ -360,33 +367,122 @@ the stage. The four slew pins are inputs of the repeaters themselves;
 their cause has not been looked into. These misses stand in
 signoff/pending.
 
+Routed repeaters (run top_signoff_9)
+====================================
+
+Commit 24c13f5 starts the global router's incremental window in 5_slew
+ahead of the repeater insertion, so that the nets the stage makes get
+route guides, and stops the stage when any net with two or more pins has
+no wire (``flow/lib/routed.tcl``). The same test, run alone on a database
+by ``flow/check_routed.tcl``, fails on the final database of the 9f5b588
+build and passes on its 5_eco2 database::
+
+    check_routed build/nlc_top/6_final.odb: 31 nets with two or more pins have no wire,
+        among them eco_slew_net_116245 eco_slew_net_216246 ...
+    check_routed build/nlc_top/5_eco2.odb: every net with two or more pins has a wire
+
+The clone of 9f5b588 was moved to 24c13f5 and ``make -j2 signoff`` was run
+in it again (19:52 UTC). Make redid the stages whose inputs had changed,
+5_slew and every stage after it, with the tile's sign-off and the
+project's checks. 5_slew chose the same 22 load pins and 31 repeaters and
+routed every wire again on twelve threads (19:52 - 20:40, detailed route
+42.5 minutes, 0 violations, peak 24.9 GB)::
+
+    ECO slew start: setup 17.6 ps at SS, hold 5.2 ps at FF, 22 load pins over 288.0 ps
+    ECO slew route: every net with two or more pins has a wire
+    ECO slew repair: setup 16.5 ps at SS, hold 4.5 ps at FF, 31 repeaters, 0 pins over the limit of 320.0 ps
+
+The four pins over the limit in top_signoff_8 were the repeaters' own
+inputs. With the guides of the new nets in place none is over; that the
+input nets had kept their guides to the old loads is the likely cause,
+which was not traced further. 5_skew read the flat spread as on the 9f5b588
+build (229.8 ps at SS before its rounds, 202.5 ps after, tile 0 at 619.3 to
+643.5 ps), since the detour of tile 0's clock net stands in the global
+routes that 5_slew keeps.
+
+The top's whole run (top_signoff_9, 20:54 - 21:19) passed every group but
+the five pending rows that it showed to be stale::
+
+    SIGNOFF FAIL nlc_top (not signed off): 24 passed; failed: routing, lvs, parasitics, electrical; open: record
+    FAIL  electrical   13 of 14 items passed
+          fail pending/*: nothing fails under the pending row nlc_top:electrical: remove the row
+
+with 0 of 28,966 signal nets open, 0 pins over the slew limit (worst
+out_data[135]_reg/D 0.2914 ns at SS), setup +16.5 ps at SS and hold +4.5 ps
+at FF over every corner and mode, port skew 41.5 ps at SS (47.05 ps
+allowed), clock-pin slew 49.8 ps at TT, IR drop 2.269% VDD and 2.108% VSS
+(estimates), power 178.2 mW (estimate) and 0 DRC violations. The record
+group was open on cell area (4,127.9 against 3,998.8 um2). The rows were
+removed (commit 1d0b2a0), and the same build was judged again and
+recorded with ``signoff run signoff/nlc_top.toml -j 6 --record`` (run
+top_signoff_10, 21:21 - 21:52)::
+
+    SIGNOFF PASS nlc_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The project's checks (``make checks tile-check-final top-check``) on that
+build's netlists and layouts::
+
+    scan shift: PASS  nlc_tile, 4 chains in 1 Icarus runs (74 s), 0 misses
+    scan shift: PASS  nlc_top, 37 chains in 9 Icarus runs (1244 s), 0 misses
+    reset X: PASS  0 of 47 control outputs unknown after reset
+    hold signal: PASS  0 misses in 2 sessions (setup at least 73.2 ps at SS, hold at least 67.7 ps at FF)
+    PASS  slvt_share  0.35 % of 214050 cells over all levels (at most 28 %)
+    ir split: PASS  VDD 0.228 % + 2.269 % = 2.497 %, VSS 0.210 % + 2.108 % = 2.319 % (at most 3)
+    lef pins: PASS  nlc_tile 316 and nlc_top 718 signal pins, 0 listed
+    PASS  utilization     57.93% (3059.8 of 5281.8 um2), target 58.0% within 0.5 points
+    PASS  channel cells   0 of 4416 cells in the channels are neither repeaters nor per-tile copies
+    PASS  tile registers  1291 per-tile copies at most 12.0 um out from their own tile
+    flat timing: FAIL  4 misses in 4 sessions
+
+Flat timing read::
+
+    PASS  setup func  slow  worst slack     16.5 ps  at u_tap_accum.accumulator[1][29]_reg/D
+    PASS  hold  func  slow  worst slack     14.3 ps  at u_feed_out.valid_g1[4]_reg/SI
+    FAIL  skew  smp_clk slow   202.5 ps (at most 100) over 15328 clock pins, 440.9 ps at
+          u_delay_buffer.g_bank[1].g_column[2].u_sram.u_macro/rclk to 643.5 ps at g_tile[0].u_tile/adapt_q_reg/CLK
+    INFO  registers smp_clk slow  15320 clock pins within 195.8 ps, mean 510.1 ps
+    INFO  memories smp_clk slow  8 clock pins 49.2 to 69.2 ps ahead of the registers' mean
+    PASS  setup func  fast  worst slack    223.3 ps  at u_delay_buffer.error_e0[55]_reg/D
+    FAIL  hold  func  fast  worst slack    -12.4 ps  at g_tile[0].u_tile/x_q[14]_reg/D
+    FAIL  skew  smp_clk fast   180.1 ps (at most 100) over 15328 clock pins
+    PASS  setup shift slow  worst slack    678.4 ps
+    PASS  hold  shift slow  worst slack     31.3 ps
+    PASS  setup shift fast  worst slack    801.4 ps
+    FAIL  hold  shift fast  worst slack    -10.3 ps  at g_tile[0].u_tile/adapt_q_reg/D
+
+Every flat miss is tile 0's: its registers are clocked about 170 ps late,
+so data that the top's registers launch on the same edge reaches tile
+0's input registers within their hold time after that late edge. Sign-off does not see it, since it times
+the tile by its view, whose clock latency is taken from the tile's clock
+pin. The misses stand in signoff/pending under flat_timing.
+
 Before and after
 ================
 
 The figures of run top_signoff_5, recounted where the limits changed, and
-of run top_signoff_7 are listed in the following table.
+of runs top_signoff_7 and top_signoff_9 are listed in the following table.
 
-================================  ======================  ======================  ==============
-Class                             top_signoff_5           top_signoff_7           Limit
-================================  ======================  ======================  ==============
-setup slack, func, SS             +4.7 ps                 +0.69 ps                0
-hold slack, func, FF              +6.1 ps                 +3.0 ps                 0
-port skew, smp_clk, SS / FF       19.5 ps                 38.4 / 35.4 ps          47.05 ps
-clock-pin slew, TT                39.7 ps                 47.6 ps                 60 ps
-worst data slew, SS               0.308 ns                0.476 ns (2 pins over)  0.32 ns
-IR drop, VDD / VSS (estimates)    2.111% / 1.884%         2.267% / 2.145%         2.7%
-IR split, VDD / VSS               2.345% / 2.094%         2.495% / 2.355%         3%
-router and DRC violations         0 / 0                   0 / 0                   0
-channel cells of top logic        1,851 of 6,178          0 of 3,853              0
-per-tile copies beyond 12 um      59                      0                       0
-flat skew, all pins, SS / FF      140.3 / 100.0 ps        113.6 / 89.6 ps         100 ps
-flat hold, FF                     +3.2 ps                 -15.0 ps                0
-flat setup, SS                    +4.7 ps                 -1.6 ps                 0
-hold buffers after the tree       2,352                   3,012                   about 3,200
-power, workload, TT (estimate)    173.0 mW                177.8 mW                .
-================================  ======================  ======================  ==============
+==============================  ================  ======================  ================  ===========
+Class                           top_signoff_5     top_signoff_7           top_signoff_9     Limit
+==============================  ================  ======================  ================  ===========
+setup slack, func, SS           +4.7 ps           +0.69 ps                +16.5 ps          0
+hold slack, func, FF            +6.1 ps           +3.0 ps                 +4.5 ps           0
+port skew, smp_clk, SS / FF     19.5 ps           38.4 / 35.4 ps          41.5 / 36.9 ps    47.05 ps
+clock-pin slew, TT              39.7 ps           47.6 ps                 49.8 ps           60 ps
+worst data slew, SS             0.308 ns          0.476 ns (2 pins over)  0.291 ns          0.32 ns
+IR drop, VDD / VSS (estimates)  2.111% / 1.884%   2.267% / 2.145%         2.269% / 2.108%   2.7%
+IR split, VDD / VSS             2.345% / 2.094%   2.495% / 2.355%         2.497% / 2.319%   3%
+router and DRC violations       0 / 0             0 / 0                   0 / 0             0
+channel cells of top logic      1,851 of 6,178    0 of 3,853              0 of 4,416        0
+per-tile copies beyond 12 um    59                0                       0                 0
+flat skew, all pins, SS / FF    140.3 / 100.0 ps  113.6 / 89.6 ps         202.5 / 180.1 ps  100 ps
+flat hold, FF                   +3.2 ps           -15.0 ps                -12.4 ps          0
+flat setup, SS                  +4.7 ps           -1.6 ps                 +16.5 ps          0
+hold buffers after the tree     2,352             3,012                   not counted       about 3,200
+power, workload, TT (estimate)  173.0 mW          177.8 mW                178.2 mW          .
+==============================  ================  ======================  ================  ===========
 
-Not done: a passing whole run of the top with 5_slew and 5_skew in its
-flow. The clean build of commit 9f5b588 (section "Clean build") misses
-slew (4 pins), the 31 open repeater nets (parasitics, lvs, routing) and
-flat skew (202.2 ps at SS), which stand in signoff/pending.
+Not done: the flat timing of the top. The build of commit 24c13f5 is
+signed off by its whole run (top_signoff_10, SIGNOFF PASS), but the flat check misses skew
+(202.5 ps at SS) and hold at FF (-12.4 ps) on tile 0's late clock; the
+item stands in signoff/pending.

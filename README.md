@@ -13,8 +13,11 @@ level (nlc_top) with eight delay-buffer memories and the slice's own logic.
 
 The requirement's targets are listed in the following table against the
 latest measurement. The tile's figures come from the build of commit
-3e487c6 and the top's from the build of commit e68a005; later commits
-change documents and records only. A run
+3e487c6, which the clean build of commit 9f5b588 repeated (run
+tile_signoff_3). The top's come from the build of commit 24c13f5: a clone
+of 9f5b588 built from an empty folder, then moved to 24c13f5, where make
+redid the stages whose inputs had changed (5_slew and after); later
+commits change documents and records only. A run
 name refers to a record in runs/ (table of runs in runs/runs.csv). Power and
 IR figures of the top rest on the memory model's typical Liberty power, so
 they are estimates.
@@ -22,26 +25,26 @@ they are estimates.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Clock | smp_clk 941 ps, setup at SS, hold at FF | tile: setup +25.5 ps, hold +7.1 ps, signed off | tile_signoff_2 |
-| | | top: setup +0.69 ps at SS, hold +3.0 ps at FF, every corner and mode, with the tile's timing views | top_signoff_7 |
-| | | flat across both levels: setup -1.6 ps at SS, hold -15.0 ps at FF (missed) | top_signoff_7, flat timing check |
+| | | top: setup +16.5 ps at SS, hold +4.5 ps at FF, every corner and mode, with the tile's timing views, signed off | top_signoff_10 |
+| | | flat across both levels: setup +16.5 ps at SS, hold -12.4 ps at FF at tile 0's inputs (missed) | top_signoff_10, flat timing check |
 | Throughput | at least 32 samples per cycle | 32 | bench run workload |
 | Sample latency | at most 13 cycles, port to port | 10 | bench run workload |
-| Tap update | all 32 outputs change on the same word | shown for six tap writes, on RTL and on the final netlists | bench run tap_update; gatesim of top_signoff_7 |
+| Tap update | all 32 outputs change on the same word | shown for six tap writes, on RTL and on the final netlists | bench run tap_update; gatesim of top_signoff_10 |
 | Tile size | about 29,000 cells, depth 2 to 4 | 22,120 at synthesis, 23,353 routed, at the maximum depth of 4; the plan is corrected to these figures | tile_synth_first, tile_signoff_2 |
-| Top size | about 12,000 cells of its own | 15,688 at synthesis; 212,789 cells over all levels, against the estimate of about 244,000 | top_signoff_7 (Vt mix check) |
-| Outline | rectangle 1.25:1, fixed at RTL freeze | 311.202 x 248.940 um (1.2501), frozen, 77,471 um2 | top_signoff_7 |
+| Top size | about 12,000 cells of its own | 15,688 at synthesis; 214,050 cells over all levels, against the estimate of about 244,000 | top_signoff_10 (Vt mix check) |
+| Outline | rectangle 1.25:1, fixed at RTL freeze | 311.202 x 248.940 um (1.2501), frozen, 77,471 um2 | top_signoff_10 |
 | Tile utilization | 58% | 57.93% routed, taps included, in a 85.050 x 65.880 um die | tile_signoff_2 |
-| Channels | at most 12 um, repeaters and per-tile registers only | 11.934 um across, 11.880 um up; 0 of 3,853 channel cells are other logic; every per-tile register within 8.4 um of its tile | top_signoff_7 (floorplan check) |
-| Keep-out | 22 x 22 um at 40% / 30%, M1 to M5 | placed, blocked, 19.0 um from the nearest tile | top_signoff_7 (floorplan check) |
-| Skew | at most 100 ps over every smp_clk register and memory, flat | 113.6 ps at SS (missed), 89.6 ps at FF; memories 58.6 to 63.8 ps ahead of the registers' mean; tile alone 15.0 ps port skew | top_signoff_7 (flat timing), tile_signoff_2 |
-| Port skew | within 5% of the period of the mean | 38.4 ps at SS, 35.4 ps at FF, against 47.05 ps | top_signoff_7 |
-| Slew | 0.32 ns | tile 0.211 ns; top 2 pins over, worst 0.476 ns (open) | tile_signoff_2, top_signoff_7 |
-| IR drop | 3% per rail, 0.3% tile, 2.7% top (estimates) | tile 0.228% / 0.210%; top 2.267% / 2.145%; sum 2.495% / 2.355% | tile_signoff_2, top_signoff_7 (IR split check) |
-| Power | on the sustained workload (estimate) | tile 12.81 mW; top 177.8 mW with eight tiles and eight memories | tile_signoff_2, top_signoff_7 |
-| Vt mix | SLVT at most 28% of cells | 0.35% of 212,789 cells over all levels | top_signoff_7 (Vt mix check) |
-| Port budgets | 425 / 375 / 515 ps, ring 2.0 ns | timing and sdc checks of both whole runs | tile_signoff_2, top_signoff_7 |
-| Hold signal | worst slack for each tile reported | setup at least 217.8 ps at SS, hold at least 67.7 ps at FF, every tile | top_signoff_7 (hold-signal report) |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 27 of 30, 20 of 20, and survivors 3, 15 and 29 proved equivalent | top_signoff_7, make formal |
+| Channels | at most 12 um, repeaters and per-tile registers only | 9 channels of 2.184 to 11.958 um; 0 of 4,416 channel cells are other logic; every per-tile register within 8.4 um of its tile | top_signoff_10 (floorplan check) |
+| Keep-out | 22 x 22 um at 40% / 30%, M1 to M5 | placed, blocked, 19.0 um from the nearest tile | top_signoff_10 (floorplan check) |
+| Skew | at most 100 ps over every smp_clk register and memory, flat | 202.5 ps at SS and 180.1 ps at FF (missed; tile 0 late by about 170 ps); memories 49.2 to 69.2 ps ahead of the registers' mean; tile alone 15.0 ps port skew | top_signoff_10 (flat timing), tile_signoff_2 |
+| Port skew | within 5% of the period of the mean | 41.5 ps at SS, 36.9 ps at FF, against 47.05 ps | top_signoff_10 |
+| Slew | 0.32 ns | tile 0.211 ns; top 0.291 ns | tile_signoff_2, top_signoff_10 |
+| IR drop | 3% per rail, 0.3% tile, 2.7% top (estimates) | tile 0.228% / 0.210%; top 2.269% / 2.108%; sum 2.497% / 2.319% | tile_signoff_2, top_signoff_10 (IR split check) |
+| Power | on the sustained workload (estimate) | tile 12.81 mW; top 178.2 mW with eight tiles and eight memories | tile_signoff_2, top_signoff_10 |
+| Vt mix | SLVT at most 28% of cells | 0.35% of 214,050 cells over all levels | top_signoff_10 (Vt mix check) |
+| Port budgets | 425 / 375 / 515 ps, ring 2.0 ns | timing and sdc checks of both whole runs | tile_signoff_2, top_signoff_10 |
+| Hold signal | worst slack for each tile reported | setup at least 73.2 ps at SS, hold at least 67.7 ps at FF, every tile | top_signoff_10 (hold-signal report) |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 27 of 30, 20 of 20, and survivors 3, 15 and 29 proved equivalent | top_signoff_10, make formal |
 | Write spacing | outcome stated below the least spacing | refused at 4 to 6 ring cycles, taken from 7, at every phase | bench run write_spacing |
 
 ## Status
