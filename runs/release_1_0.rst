@@ -9,20 +9,34 @@ Checkout
 --------
 
 The release build was started from a clean clone of commit 9f5b588 into
-an empty folder with no build folder, on the machine's installed tools: signoff
-1.6d, Yosys 0.69, OpenROAD 26Q2, Verilator 5.046, Icarus Verilog 13.0,
-KLayout 0.30.12, SBY with Z3 4.13.3. The flow runs at a fixed thread count:
-4 for every stage of the tile and the top, 12 for the top's route and its
-three ECO stages that route again (5_eco, 5_eco2, 5_slew). The clone had no
-copy of the locked limits beside it, as on CI, so its lock check had
-nothing to compare (N/A); ``signoff lock`` in the working checkout of the
-same commit read ``LOCK PASS`` (0 of 2 locked files missing or changed).
+an empty folder with no build folder, on the machine's installed tools:
+signoff 1.6d, Yosys 0.69, OpenROAD 26Q2, Verilator 5.046, Icarus Verilog
+13.0, KLayout 0.30.12, SBY with Z3 4.13.3. That build ran every stage of
+both levels from RTL (first table below). Its top failed sign-off on 31
+open nets left by the repeater stage 5_slew (run top_signoff_8,
+runs/top_closure.rst). The stage was mended in commit 24c13f5, the clone
+was moved to that commit, and ``make -j2 signoff`` was run in it again: make
+redid the stages whose inputs had changed, the top's 5_slew and every stage
+after it, with both levels' sign-off runs and the project's checks (second
+table). The release runs were made on commit 8ed6586, which changes records
+only.
+
+So the release does not fully meet its own rule: the release commit was
+not built from an empty build folder. Every stage before the top's 5_slew
+comes from the build of 9f5b588, whose inputs to those stages are the same
+content (the stages are redone when their inputs' content changes). A build
+of the release commit from an empty folder was not run.
+
+The flow runs at a fixed thread count: 4 for every stage of the tile and the
+top, 12 for the top's route and its stages that route again (5_eco, 5_eco2,
+5_slew). The clone had no copy of the locked limits beside it, as on CI, so
+its lock check had nothing to compare (N/A); ``signoff lock`` in the working
+checkout read ``LOCK PASS`` (0 of 2 locked files missing or changed).
 
 Commands
 --------
 
-The commands were run in that clone as follows. Times are UTC on
-2026-12-26.
+Build of commit 9f5b588 from an empty folder (times UTC, 2026-12-26):
 
 ====================================================================  =============  ==============================
 Command                                                               Time           Result
@@ -30,74 +44,89 @@ Command                                                               Time      
 ``git clone`` of commit 9f5b588, no build folder                      13:33          .
 ``make -j2 signoff``: tile synthesis to views                         13:33 - 13:55  routed clean, 0 violations
 ``make -j2 signoff``: ``signoff run signoff/nlc_tile.toml``           13:55 - 14:00  SIGNOFF PASS (tile_signoff_3)
-``signoff run signoff/nlc_tile.toml -j 4 --release``                  14:12 - 14:23  SIGNOFF PASS
 ``make -j2 signoff``: top synthesis                                   13:33          15,688 cells of its own
 ``make -j2 signoff``: top floorplan, placement, clock tree            13:55 - 14:05  slack +13.8 / +9.9 ps
 ``make -j2 signoff``: top route (5_route, twelve threads)             14:05 - 15:28  0 violations
 ``make -j2 signoff``: top ECO rounds (5_eco, 5_eco2)                  15:29 - 16:56  0 violations each
 ``make -j2 signoff``: top flavour swaps (5_vt)                        16:56 - 16:57  12 swaps
-``make -j2 signoff``: top repeaters (5_slew, four threads)            16:57 - 18:41  31 repeaters, 4 pins over
+``make -j2 signoff``: top repeaters (5_slew, four threads)            16:57 - 18:41  31 repeaters, nets left open
 ``make -j2 signoff``: top clock balance (5_skew), finish, GDS, views  18:41 - 18:55  flat spread 202.2 ps at SS
 ``make -j2 signoff``: ``signoff run signoff/nlc_top.toml``            18:55 - 19:13  SIGNOFF FAIL (top_signoff_8)
 ====================================================================  =============  ==============================
 
-The top's whole run (top_signoff_8) ended at 19:13 with SIGNOFF FAIL; the
-project's checks (``make checks tile-check-final top-check``) followed it
-in ``make signoff`` and had not finished when this record was written. ``make handoff`` and ``signoff run
---release`` of nlc_top were not run on this build.
+The same clone moved to commit 24c13f5 (5_slew mended), then to 8ed6586:
+
+====================================================================  =============  ==============================
+Command                                                               Time           Result
+====================================================================  =============  ==============================
+``make -j2 signoff``: ``signoff run signoff/nlc_tile.toml``           19:52 - 20:00  SIGNOFF PASS
+``make -j2 signoff``: top repeaters (5_slew, twelve threads)          19:52 - 20:40  0 pins over, every net routed
+``make -j2 signoff``: top clock balance (5_skew)                      20:40 - 20:48  flat spread 202.5 ps at SS
+``make -j2 signoff``: top finish, GDS, views                          20:48 - 20:54  .
+``make -j2 signoff``: ``signoff run signoff/nlc_top.toml``            20:54 - 21:19  FAIL on 5 stale pending rows (top_signoff_9)
+``make -j2 signoff``: project checks                                  21:19 - 21:34  all pass but flat timing
+``signoff run signoff/nlc_top.toml -j 6 --record``                    21:21 - 21:52  SIGNOFF PASS (top_signoff_10)
+``signoff run signoff/nlc_tile.toml -j 4 --release``                  21:55 - 22:09  SIGNOFF PASS
+``signoff run signoff/nlc_top.toml -j 6 --release``                   21:55 - 22:25  SIGNOFF PASS
+``make handoff``                                                      22:29 - 22:31  24 files in build/handoff
+====================================================================  =============  ==============================
+
+``make -j2 signoff`` ended with exit status 2: the top's whole run failed
+on the pending rows that it showed to be stale (nlc_top:electrical,
+parasitics, lvs and routing, removed in commit 1d0b2a0, and the record row
+with them), and the flat timing check failed. The recorded run
+top_signoff_10 was made on the same build after the rows were removed.
 
 Verdicts
 --------
 
-nlc_tile, whole run (tile_signoff_3)::
-
-    SIGNOFF PASS nlc_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
-    PASS  record       16 of 16 items passed
-
-nlc_tile, ``--release``::
+nlc_tile, whole run (tile_signoff_3) and ``--release``::
 
     SIGNOFF PASS nlc_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
 
-The tile's figures equal those of run tile_signoff_2 and of runs/signoff.csv
-(die 5,603.1 um2, utilization 57.93%, cell area 3,035.6 um2, wire length
-69,996 um, 23,353 cells placed, setup +25.5 ps at SS, hold +7.1 ps at FF,
-power 12.806 mW, IR drop 0.228% VDD, 0 slew pins over with 0.211 ns the
-worst, port skew 15.0 ps at SS, clock-pin slew 17.1 ps at TT).
+nlc_top, whole run recorded (top_signoff_10)::
 
-nlc_top (top_signoff_8)::
+    SIGNOFF PASS nlc_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-    SIGNOFF FAIL nlc_top (not signed off): 24 passed; failed: routing, lvs, parasitics, electrical, record;
-    not applicable: lock, frozen, antenna, rebuilt, faults
+nlc_top, ``--release``::
 
-with these groups among them::
+    SIGNOFF PASS nlc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-    FAIL  parasitics   0 of 3 items passed (31 of 28966 loaded nets, the 5_slew repeaters' outputs)
-    FAIL  electrical   9 of 13 items passed (4 pins over 0.32 ns at SS, worst eco_slew_1116263/A 0.4115 ns)
-    PASS  slack        42 of 42 items passed
-    PASS  gatesim, crossings, grid, mutants, equiv, structure, macros, corners, power
+Project checks (``make checks tile-check-final top-check``)::
 
-Its stage figures, from the flow's own reports and the ECO stages' lines,
-are in runs/top_closure.rst (section "Clean build").
+    scan shift: PASS  nlc_tile, 4 chains in 1 Icarus runs (74 s), 0 misses
+    scan shift: PASS  nlc_top, 37 chains in 9 Icarus runs (1244 s), 0 misses
+    reset X: PASS  0 of 47 control outputs unknown after reset
+    hold signal: PASS  0 misses in 2 sessions
+    vt mix: PASS  0.35 % SLVT of 214050 cells over all levels
+    ir split: PASS  2 rails, 0 misses
+    lef pins: PASS  nlc_tile 316, nlc_top 718 signal pins, 0 listed
+    floorplan (tile and top, final): PASS
+    flat timing: FAIL  4 misses in 4 sessions
 
 Figures against the README
 --------------------------
 
-Each line of the README's table of targets is set beside the figure that
-this build gave.
-
-The tile's lines of the README's table (clock, tile size, tile
-utilization, the tile's slew, IR and power) agree with this build to the
-last digit given. The top's lines of the table come from run top_signoff_7
-and were not compared, since this build's top did not reach sign-off.
+Each line of the README's table of targets was set beside the figure that
+this build gave. The tile's lines (clock, tile size, tile utilization, the
+tile's slew, IR and power) agree with the tile's runs tile_signoff_2 and
+tile_signoff_3 to the last digit given (die 5,603.1 um2, utilization
+57.93%, 23,353 cells placed, setup +25.5 ps at SS, hold +7.1 ps at FF,
+power 12.806 mW, IR drop 0.228% VDD). The top's lines were written from
+this build's runs (top_signoff_10 and the project's checks): setup +16.5 ps
+at SS, hold +4.5 ps at FF, port skew 41.5 / 36.9 ps, clock-pin slew 49.8
+ps, worst slew 0.291 ns, IR 2.269% / 2.108%, IR split 2.497% / 2.319%, power
+178.2 mW, 214,050 cells over all levels, 0.35% SLVT, channels with 0 of
+4,416 cells of other logic, hold signal at least 73.2 ps (setup, SS) and
+67.7 ps (hold, FF), flat skew 202.5 / 180.1 ps and flat hold -12.4 ps.
 
 Open items
 ----------
 
-- nlc_top: slew (4 pins), parasitics (31 repeater nets) and flat skew
-  (202.2 ps at SS, tile 0 late), in signoff/pending; the top's verdict, the
-  project's checks on this build, ``make handoff`` and the top's release
-  run are not recorded here.
-- The flow of commit 9f5b588 routes 5_slew on four threads, not twelve
-  (mended in commit 62ec0e3, which changes 5_slew's inputs).
+- flat_timing (signoff/pending): flat skew 202.5 ps at SS and 180.1 ps at FF
+  against 100 ps, flat hold -12.4 ps at FF (func) and -10.3 ps (shift) at
+  tile 0's input registers; tile 0's clock arrives about 170 ps late through
+  a global-route detour of its last clock net.
+- The release commit was not built from an empty build folder (above).
 - The lock check had nothing to compare in the clone (N/A), as on CI;
   ``signoff lock`` in the working checkout read LOCK PASS.

@@ -7,7 +7,7 @@ adapts the taps by LMS from the error that the downstream equalizer returns.
 It is hardened in ASAP7 as one tile (nlc_tile), placed eight times, and a top
 level (nlc_top) with eight delay-buffer memories and the slice's own logic.
 
-![nlc_top routed, run top_signoff_7: the top's own cells by unit, per-tile registers in black, tiles 0 to 7 and memories outlined, keep-out hatched](runs/top_final.png)
+![nlc_top routed, run top_signoff_10: the top's own cells by unit, per-tile registers in black, tiles 0 to 7 and memories outlined, keep-out hatched](runs/top_final.png)
 
 ## Targets and results
 
@@ -49,64 +49,58 @@ they are estimates.
 
 ## Status
 
-The design is not signed off. nlc_tile is: it passed a whole `signoff run`
-at 58% utilization (SIGNOFF PASS, run tile_signoff_2), and again, with the
-same figures, in the clean build of commit 9f5b588 (run tile_signoff_3),
-where `signoff run --release` of the tile also gave SIGNOFF PASS
-(runs/release_1_0.rst). nlc_top is not signed off. The whole run of its
-earlier build, top_signoff_7, ended SIGNOFF OPEN with 28 groups passed, among them slack,
-clocks, ir, routing, drc, lvs, grid, power and the die-area goal, and one
-group open:
+The design is not signed off to the specification: the flat timing of the
+top across both levels misses (below). The `signoff` command signs off both
+levels.
 
-- electrical: two pins over the 0.32 ns slew limit at SS (tile_gx[24]_reg/D
-  0.476 ns and _22558_/A 0.327 ns), on nets of about 100 um between the top
-  region and the channels.
+nlc_tile passed a whole `signoff run` at 58% utilization (SIGNOFF PASS, run
+tile_signoff_2), again with the same figures in the clean build of commit
+9f5b588 (run tile_signoff_3), and `signoff run --release` (SIGNOFF PASS,
+runs/release_1_0.rst).
 
-On that run's netlists and layouts the project's checks passed but one:
+nlc_top, as built from commit 24c13f5, passed its whole run, recorded in
+runs/signoff.csv (run top_signoff_10, SIGNOFF PASS, 28 groups passed):
+setup +16.5 ps at SS and hold +4.5 ps at FF over every corner and mode, no
+pin over the slew limit (worst 0.291 ns at SS), port skew 41.5 ps, clock-pin
+slew 49.8 ps, static IR 2.269% / 2.108% (estimates), power 178.2 mW
+(estimate), 0 DRC violations, no open net. `signoff run --release` of the
+same build gave SIGNOFF PASS too (29 groups passed, the record among them). The earlier build of 9f5b588 (run
+top_signoff_8) had failed on 31 open nets: the repeater stage 5_slew
+inserted its repeaters before the global router's incremental window
+opened, so their output nets got no route guide and no wire, which the
+detailed route did not report. Commit 24c13f5 opens the window first and
+stops the stage when any net with two or more pins has no wire.
+
+On that build's netlists and layouts the project's checks pass but one:
 scan shift of both levels (4 and 37 chains), the four-state reset (0 of 47
-control outputs unknown), the hold-signal report, the Vt mix, the IR split
-(2.495% VDD, 2.355% VSS over both levels), the abstracts' pin access and the
-floorplan checks of both levels. Flat timing missed: the smp_clk skew over
-every register and memory clock pin was 113.6 ps at SS against 100 ps, flat
-setup -1.6 ps at SS and flat hold -15.0 ps at FF at tile 4's sample inputs.
+control outputs unknown), the hold-signal report (setup at least 73.2 ps at
+SS, hold at least 67.7 ps at FF), the Vt mix (0.35% SLVT), the IR split
+(2.497% VDD, 2.319% VSS over both levels), the abstracts' pin access and the
+floorplan checks of both levels. Flat timing misses, and stands in
+signoff/pending (flat_timing):
 
-Two ECO stages were added to the top's flow for these misses and tried on
-run top_signoff_7's database (runs/top_closure.rst): 5_slew, repeaters along
-an L path on every net still over the slew limit less 10% (0 pins over the
-limit after it, setup +4.7 ps at SS, hold +2.7 ps at FF), and 5_skew, which
-balances tiles, memories and top registers on the flat latencies by faster
-or slower flavours of their own clock stages (flat skew 113.6 to 84.6 ps at
-SS). The flat hold at FF after 5_skew has not been measured by a whole
-check.
+- skew over every smp_clk register and memory clock pin: 202.5 ps at SS and
+  180.1 ps at FF, against 100 ps;
+- flat hold at FF: -12.4 ps in func mode at g_tile[0].u_tile/x_q[14]_reg/D
+  and -10.3 ps in shift mode at g_tile[0].u_tile/adapt_q_reg/D.
 
-The top's clean build, from commit 9f5b588 with an empty build folder
-(`make -j2 signoff`), ran through every stage to its views. Its route and
-two ECO rounds routed clean with setup +17.6 ps at SS and hold +5.2 ps at
-FF, but the trials did not carry over: 5_slew left 4 pins over the limit,
-and 5_skew found tile 0 about 170 ps later than the other tiles (flat
-spread 229.5 ps at SS, 202.2 ps after its rounds), because the last buffer
-of tile 0's clock chain stands north-east of the tile and drives 47.7 fF to
-its clock pin on the south edge. The top's whole run on that build
-(top_signoff_8) failed parasitics (the 31 output nets of the 5_slew
-repeaters have no wire: the stage leaves them unrouted), lvs and routing on
-the same 31 open nets, and electrical (4 pins over 0.32 ns at SS, worst
-0.4115 ns), and ended SIGNOFF FAIL with 24 groups passed, among them
-slack (setup +16.4 ps at SS, hold +4.6 ps at FF), clocks, ir (2.269%), drc
-and power (178.2 mW). Its record check failed too, on cell area and wire
-length, which moved with the new stages. These misses stand in
-signoff/pending. The project's checks on that build had not finished
-when this was written. The 5_slew
-route of that build ran on four threads, not the twelve of its make rule,
-because its script did not read the routing thread count; commit 62ec0e3
-mends the script, which makes a build of a later commit redo 5_slew and
-the stages after it. The record of the closure, class by class, is
-runs/top_closure.rst.
+Both come from tile 0's clock, which arrives about 170 ps after the other
+tiles'. Tile 0 is placed flipped, with its clock pin facing the channel
+between tiles 0 and 2; that channel is full, and the global route took the
+last net of the tile's clock chain around the tile (about 240 um, 42.9
+fF). The top's last ECO stage, 5_skew, moves a tile by flavour swaps of
+its delay stages, about 25 ps at most. Sign-off times each tile by its
+view, from the tile's clock pin, and does not see the miss. A stage that
+takes delay stages out in front of a late tile, with every wire routed
+again, has been written and tried on this build's database outside the
+flow (runs/top_closure.rst, section "Stage bypass trial"); it is not in the
+flow.
 
-`make handoff` wrote both levels' views from the builds of runs
-tile_signoff_2 and top_signoff_7 into build/handoff (24 files): GDS,
-abstract LEF with a window at every signal pin, Liberty and SPEF at SS, TT
-and FF, the final netlists, the func and shift SDC with every value resolved
-(they read no other file), and the run record.
+`make handoff` wrote both levels' views from the same builds into
+build/handoff (24 files): GDS, abstract LEF with a window at every signal
+pin, Liberty and SPEF at SS, TT and FF, the final netlists, the func and
+shift SDC with every value resolved (they read no other file), and the run
+record.
 
 The RTL is frozen at commit 39a2e26 (the last change under rtl/), and the
 freeze fixes the die outline of nlc_top at 311.202 x 248.940 um (1.2501 to
@@ -125,16 +119,25 @@ floorplan and scan check with its failing case, and the mutant proofs.
 
 ## Release 1.0
 
-Release 1.0 has not been made. Its record, runs/release_1_0.rst, holds what
-ran from the clean checkout of commit 9f5b588: the tile's flow, its whole
-sign-off (SIGNOFF PASS) and its `signoff run --release` (SIGNOFF PASS), and
-the top's flow to its views and the start of its whole sign-off. Still to
-do for the release: mend the top's misses (signoff/pending rows
-nlc_top:electrical, nlc_top:parasitics, nlc_top:lvs, nlc_top:routing,
-nlc_top:record and flat_timing, with their figures
-above), then the top's whole sign-off and the project's checks on the final
-netlists and layouts (`make signoff`), `make handoff`, and `signoff run
---release` of nlc_top.
+Release 1.0 is the build of commit 24c13f5; its release runs were made on
+commit 8ed6586, which changes records only (runs/release_1_0.rst).
+
+- Signed off by the `signoff` command: nlc_tile (`signoff run --release`
+  SIGNOFF PASS, whole run tile_signoff_3) and nlc_top (`signoff run
+  --release` SIGNOFF PASS, whole run top_signoff_10 recorded in
+  runs/signoff.csv).
+- Hand-off views: `make handoff` on that build (24 files).
+- Open: flat_timing in signoff/pending. Flat skew over every smp_clk
+  register and memory clock pin is 202.5 ps at SS and 180.1 ps at FF
+  against 100 ps, and flat hold is -12.4 ps at FF in func mode and -10.3 ps
+  in shift mode at tile 0's input registers. The design is therefore not
+  signed off to the specification.
+- The release does not fully meet its own rule of a build from an empty
+  folder on the release commit: the clone was built from an empty folder
+  at commit 9f5b588 and moved to the release commit, where make redid the
+  stages whose inputs had changed (the top's 5_slew and every stage after
+  it, both sign-off runs and the project's checks). A build of the release
+  commit from an empty folder has not been run.
 
 ## Use
 
