@@ -54,3 +54,4 @@ top-signoff-8,nlc_top,4,sign-off,27226,16.4,0.0,4.6,,0,4127.9,,top_closure.rst
 top-slew-2,nlc_top,4,ECO,,16.5,0.0,4.5,,0,,,top_closure.rst
 top-signoff-9,nlc_top,4,sign-off,27226,16.5,0.0,4.5,,0,4127.9,,top_closure.rst
 top-signoff-10,nlc_top,4,sign-off,27226,16.5,0.0,4.5,,0,4127.9,,top_closure.rst
+top-bypass-1,nlc_top,4,ECO,,21.3,,4.1,,0,,,top_closure.rst

@@ -456,6 +456,59 @@ so data that the top's registers launch on the same edge reaches tile
 the tile by its view, whose clock latency is taken from the tile's clock
 pin. The misses stand in signoff/pending under flat_timing.
 
+Stage bypass trial
+==================
+
+Flavour swaps move a tile by about 25 ps, and tile 0 of this build arrives
+about 170 ps after tile 3. A stage bypass for 5_skew was written
+(``flow/eco_skew.tcl``, ``flow/eco_skew_flat.tcl`` and
+``flow/lib/reroute.tcl`` on the branch flat-bypass, commit 9e1f51a; not in
+the flow of the release). Where a tile's latest register is later than the
+earliest pin plus 85 ps, the BUFx2 delay stages in front of the buffer that
+drives its clock pin, which stand within a micron or two of each other, are
+taken out one at a time: the loads of a stage's output move to its input
+net and the stage is deleted, inside the global router's incremental
+window. A stage stays where setup or hold would fall below its floor (the
+smaller of its value before and the ECO margin) or where the tile would
+overshoot by more than half a stage. Every wire is then routed again on its
+global route, the stage stops on any net without a wire, and the flat
+spread is read again on the new extraction.
+
+It was run on the 5_slew database and extraction of the build of 24c13f5,
+outside make, on eight threads (20:45 - 23:13; its first start was stopped
+by the kernel's out-of-memory killer while the --record run and the
+project's checks ran beside it, and the second start ran with a raised
+out-of-memory score)::
+
+    ECO flat bypass: tile0  smp_clk_delay_10710021       taken out, arrival -117.4 ps   (six stages)
+    ECO flat bypass: tile1  smp_clk_delay_44510359       kept (arrival -36.5 ps, setup 16.5, hold 4.4 ps)
+    ECO flat bypass: tile2  smp_clk_delay_50610420       kept (arrival -16.7 ps, setup 16.5, hold -3.7 ps)
+    ECO flat bypass: tile4  smp_clk_delay_37010284       taken out, arrival -54.9 ps    (three stages)
+    ECO flat bypass: 10 delay stages taken out
+    ECO skew route: every net with two or more pins has a wire
+    ECO flat routed: smp_clk spread 119.7 ps at SS, 437.0 ps at u_delay_buffer.g_bank[1].g_column[0].u_sram.u_macro/rclk
+                     to 556.7 ps at g_tile[2].u_tile/adapt_q_reg/CLK
+    ECO flat routed:   top     444.1 to 540.0 ps, mean 479.5 ps
+    ECO flat routed:   tile0   529.5 to 553.7 ps, mean 538.6 ps
+    ECO flat routed:   tile2   532.6 to 556.7 ps, mean 541.7 ps
+    ECO flat routed:   memory  437.0 to 443.7 ps, mean 439.9 ps
+    ECO skew routed: setup 21.3 ps at SS, hold 4.1 ps at FF, 10 stages taken out, flat smp_clk spread 119.7 ps at SS
+
+The detailed route ended with 0 violations after 60.7 minutes (peak 22.7
+GB). The flat spread fell from 202.5 to 119.7 ps at SS on the stage's own
+reading, and it is still over 100 ps for three reasons that the trial shows:
+tile 2 keeps its stages, since taking one out leaves a hold path at -3.7 ps
+at FF, which the stage does not repair; tile 0 keeps about 50 ps of its
+detour; and the top's own registers spread 96 ps (444.1 to 540.0 ps)
+against memories at 437.0 to 443.7 ps. The finish, the views, sign-off and
+the flat timing check were not run on the trial, so its flat hold is not
+known. This is the third attempt on the flat skew after the memory lead and
+leaf-copy changes of run top_signoff_7 and the flavour balance of 5_skew.
+What the figures point to next: hold buffers where a bypass would break
+hold, and a tree that sees the routed spokes (global routes of the clock
+nets before the delay stages are counted), since any ECO can only take out
+what the tree put in.
+
 Before and after
 ================
 

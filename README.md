@@ -93,8 +93,9 @@ its delay stages, about 25 ps at most. Sign-off times each tile by its
 view, from the tile's clock pin, and does not see the miss. A stage that
 takes delay stages out in front of a late tile, with every wire routed
 again, has been written and tried on this build's database outside the
-flow (runs/top_closure.rst, section "Stage bypass trial"); it is not in the
-flow.
+flow (runs/top_closure.rst, section "Stage bypass trial"): it routed clean
+and read a flat spread of 119.7 ps at SS, still over 100 ps, and it is not
+in the flow.
 
 `make handoff` wrote both levels' views from the same builds into
 build/handoff (24 files): GDS, abstract LEF with a window at every signal
