@@ -97,7 +97,7 @@ findings, each fixed in the plan, are listed in the following table.
 ID     Severity  Failing case                                                 Fix                                                               Test or run
 =====  ========  ===========================================================  ================================================================  ==========================================
 CR-1   medium    Blocking the channels during global placement also pushes    The per-tile registers F1, G1, D1 and B1 and their clock gates    floorplan check on top_signoff_10's final
-                 the per-tile registers out of them. Tile 6's D1 and B1       are placed beside their tile's pins and fixed first, and P0, P9   DEF (make top-check): 1,291 per-tile
+                 the per-tile registers out of them. Tile 6's D1 and B1       are placed beside their tile's pins and fixed first, and P0, P9   DEF (make top-check): 1,532 per-tile
                  registers would stand about 67 um from its south-edge pins,  and E0 in the edge strips. Only then is the rest of the top's     copies, each within 8.4 um of its tile;
                  on the far side of a tile, which breaks the outside budget   logic held to the top region, selected by instance.               tile port budgets in the top's timing
                  of 350 ps. The check of the channels' contents would still                                                                     (top_signoff_10, slack passed)

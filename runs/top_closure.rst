@@ -500,14 +500,63 @@ reading, and it is still over 100 ps for three reasons that the trial shows:
 tile 2 keeps its stages, since taking one out leaves a hold path at -3.7 ps
 at FF, which the stage does not repair; tile 0 keeps about 50 ps of its
 detour; and the top's own registers spread 96 ps (444.1 to 540.0 ps)
-against memories at 437.0 to 443.7 ps. The finish, the views, sign-off and
-the flat timing check were not run on the trial, so its flat hold is not
-known. This is the third attempt on the flat skew after the memory lead and
+against memories at 437.0 to 443.7 ps. The finish, the views and sign-off
+were not run on the trial.
+
+The flat timing check (scripts/flat_timing.py, both modes, SS and FF) was
+run afterwards on the trial's netlist, written from its 5_skew database,
+with the stage's own extraction standing for both corners. On the 5_skew
+database of the build itself, read the same way, it gives the figures of
+the release check line for line (202.5 / 180.1 ps, -12.4 and -10.3 ps), so
+the two are compared on one footing::
+
+    FAIL  skew  smp_clk slow   119.7 ps (at most 100) over 15328 clock pins
+    INFO  registers smp_clk slow  15320 clock pins within 112.6 ps, mean 499.8 ps
+    FAIL  hold  func  fast  worst slack     -7.9 ps  at g_tile[0].u_tile/u_grad_lane/grad_valid_out_reg/SI
+    FAIL  skew  smp_clk fast   128.6 ps (at most 100) over 15328 clock pins
+    PASS  hold  shift fast  worst slack      7.0 ps  at hold_p0_reg/D
+    PASS  setup func  slow  worst slack     21.3 ps
+
+The bypass takes the flat hold in shift mode from -10.3 to +7.0 ps and in
+func mode from -12.4 to -7.9 ps, still at tile 0, and the skew from 202.5 /
+180.1 to 119.7 / 128.6 ps: better on every line, passing on none of the
+misses but shift hold. This is the third attempt on the flat skew after the memory lead and
 leaf-copy changes of run top_signoff_7 and the flavour balance of 5_skew.
 What the figures point to next: hold buffers where a bypass would break
 hold, and a tree that sees the routed spokes (global routes of the clock
 nets before the delay stages are counted), since any ECO can only take out
 what the tree put in.
+
+Per-tile copies behind hold buffers
+===================================
+
+The floorplan check's item "tile registers" counted 1,291 per-tile copies
+on the build of 24c13f5 where run top_signoff_7 had 1,492, with tile 0 at
+33 and the other tiles at 125 to 191. It found a copy only when the copy
+drove or took its tile pin directly or through one cell. On this build a
+copy of tile 0 reaches its pin through a chain of up to about ten hold
+buffers and an inverter (tile_x[5]_reg: five hold buffers, an inverter and
+more hold buffers to the pin), since tile 0's late clock called for hold
+repair on every input, so most copies of tile 0 were not judged at all.
+
+The item now follows chains of repeaters, hold buffers and inverters of up
+to 16 cells, each net of the chain with at most three connections, and
+names the copies that it does not reach. Through logic gates it would reach
+other tiles' copies: at a depth of 4 over any cell it put 844 copies "further
+out" from the wrong tile. On the final layout of the build of 24c13f5::
+
+    PASS  tile registers  1532 of 1599 per-tile copies reached from a tile pin, at most 12.0 um out
+          from their own tile: g_tile[0] 192 within 2.8 um of it and 3.1 um of their pins, ...,
+          g_tile[6] 191 within 8.4 um of it and 43.1 um of their pins, ...; 67 not reached, not
+          judged, first tile_gvalid[0]_reg, tile_gvalid[1]_reg, tile_gvalid[3]_reg
+
+The 67 not reached are the 47 per-tile clock gates, whose pins are no data
+pins, and 20 registers behind a net of wider fanout. A bad input, the same
+DEF with tile_x[5]_reg moved to (150.012, 21.6) um, passed the item before
+the change (1,291 copies, all within 12 um) and fails it after::
+
+    FAIL  tile registers  1532 of 1599 per-tile copies reached from a tile pin, ...; 1 further out,
+          first tile_x[5]_reg 59.6 um from g_tile[0].u_tile
 
 Before and after
 ================

@@ -70,6 +70,9 @@ TARGETS = {
 
 # Cells that belong in a channel besides the per-tile copies
 REPEATER_PREFIXES = ("BUF", "INV", "CKINV", "HB")
+# Longest chain of repeaters and hold buffers between a per-tile copy and its
+# tile pin that the tile-register item follows
+REGISTER_CHAIN_DEPTH = 16
 PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "FILLCELL", "DECAP")
 
 METAL = re.compile(r"^M(\d+)$")
@@ -782,8 +785,13 @@ def check_channel_cells(layout, masters, target, channels, results):
 
 # A per-tile copy stands beside its own tile, within a channel's width of the
 # tile's outline, so that its outside path crosses one channel at most. A
-# copy reaches its tile pin directly or through one inverter or gate, and
-# its distance to that pin is reported with it.
+# copy reaches its tile pin directly or through a chain of repeaters, hold
+# buffers and inverters (up to REGISTER_CHAIN_DEPTH cells, each net of the
+# chain with at most three connections), and its distance to that pin is
+# reported with it. Only such cells are followed: through logic gates the
+# search would reach the copies of other tiles. Copies reached from no tile
+# pin this way (clock gates, and registers behind a net of wider fanout) are
+# counted and named in the figure, not judged.
 def check_tile_registers(layout, masters, target, tiles, results):
     units = layout["units"]
     copies = [re.compile(pattern) for pattern in target["per_tile_copies"]]
@@ -808,7 +816,7 @@ def check_tile_registers(layout, masters, target, tiles, results):
             if any(copy.search(plain(component)) for copy in copies):
                 if pin in ("D", "Q", "QN"):
                     found.append(component)
-            elif depth and "CLK" not in masters.get(layout["components"][component]["master"], {}).get("pins", {"CLK": ""}):
+            elif depth and layout["components"][component]["master"].startswith(REPEATER_PREFIXES):
                 for other in nets_of.get(component, []):
                     if other != net and len(layout["nets"][other]) <= 3:
                         found += copies_near(other, skip | {component}, depth - 1)
@@ -820,7 +828,7 @@ def check_tile_registers(layout, masters, target, tiles, results):
         if len(tile_pins) != 1:
             continue
         tile, pin = tile_pins[0]
-        for component in copies_near(net, {tile}, 1):
+        for component in copies_near(net, {tile}, REGISTER_CHAIN_DEPTH):
             if component in seen or layout["components"][component]["place"] is None:
                 continue
             seen.add(component)
@@ -840,7 +848,11 @@ def check_tile_registers(layout, masters, target, tiles, results):
         return
     lines = ", ".join(f"{plain(tile).split('.')[0]} {count} within {beside:.1f} um of it and {to_pin:.1f} um of their pins"
                       for tile, (count, beside, to_pin) in sorted(per_tile.items()))
-    figure = (f"{len(seen)} per-tile copies at most {target['channel_max']:.1f} um out from their own tile: {lines}"
+    unreached = sorted(plain(component) for component in layout["components"]
+                       if component not in seen and any(copy.search(plain(component)) for copy in copies))
+    figure = (f"{len(seen)} of {len(seen) + len(unreached)} per-tile copies reached from a tile pin, "
+              f"at most {target['channel_max']:.1f} um out from their own tile: {lines}"
+              + (f"; {len(unreached)} not reached, not judged, first " + ", ".join(unreached[:3]) if unreached else "")
               + ("" if not far else f"; {len(far)} further out, first " + "; ".join(far[:3])))
     results.append(("tile registers", not far, figure))
 
