@@ -520,7 +520,44 @@ the two are compared on one footing::
 The bypass takes the flat hold in shift mode from -10.3 to +7.0 ps and in
 func mode from -12.4 to -7.9 ps, still at tile 0, and the skew from 202.5 /
 180.1 to 119.7 / 128.6 ps: better on every line, passing on none of the
-misses but shift hold. This is the third attempt on the flat skew after the memory lead and
+misses but shift hold.
+
+Where the spread comes from was read from the flat latency of every clock
+pin at SS (flow/flat_clock.tcl, the session that 5_skew runs), on the same
+two netlists and extractions. Mean latency in ps by group, with the top's
+own registers split into the per-tile copies (which hang on their tile's
+spoke) and the rest:
+
+==================================  =================  =================
+Group                               build of 24c13f5   bypass trial
+==================================  =================  =================
+tile 0                              628.4              538.6
+tile 1                              512.1              508.5
+tile 2                              545.3              541.7
+tile 3                              483.6              483.4
+tile 4                              534.7              508.0
+tile 5                              486.4              486.0
+tile 6                              506.7              514.1
+tile 7                              485.6              485.1
+memories                            440.9 to 460.9     437.0 to 443.7
+top, all 4,480 registers            447.7 to 543.3     444.1 to 540.0
+top, grad_reduce and lane_w1        467.3 to 481.9     .
+top, delay buffer and tap_accum     448.0 to 492.1     .
+top, output port registers          449.3 to 512.9     .
+top, per-tile copies and feed       447.7 to 543.3     .
+==================================  =================  =================
+
+The top's own logic away from the tiles (reduction, W1 copies, delay
+buffer, accumulators, ring slave) lies within 448 to 492 ps; the top's
+96 ps come from the per-tile copies, which follow their tile's spoke (up
+to 543.3 ps), and the output port registers (up to 512.9 ps). Tiles 0, 1, 2 and 4, the four whose clock pins face the
+channel between the two lower tile rows (y 88.3 to 100.2 um), arrive 26 to
+145 ps after tile 3: the last stage of each of their chains stands 45 to 57
+um from the tile's pin along that channel, beside the spoke's last
+repeater, and drives the rest of the way through it. Tile 3's last stage
+stands 10 um from its pin. (Positions from the 5_route database of the
+build of 24c13f5.) The flat spread is therefore the spokes' imbalance on
+routed wires, not the top's own tree. This is the third attempt on the flat skew after the memory lead and
 leaf-copy changes of run top_signoff_7 and the flavour balance of 5_skew.
 What the figures point to next: hold buffers where a bypass would break
 hold, and a tree that sees the routed spokes (global routes of the clock
