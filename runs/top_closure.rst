@@ -557,7 +557,23 @@ um from the tile's pin along that channel, beside the spoke's last
 repeater, and drives the rest of the way through it. Tile 3's last stage
 stands 10 um from its pin. (Positions from the 5_route database of the
 build of 24c13f5.) The flat spread is therefore the spokes' imbalance on
-routed wires, not the top's own tree. This is the third attempt on the flat skew after the memory lead and
+routed wires, not the top's own tree.
+
+The route guides of tile 0's last clock net in the same database
+(smp_clk_delay9914, from smp_clk_delay_89922 at 100.66, 94.23 um to the pin
+at 48.35, 88.20 um) show where the detour starts: from the pin the guide
+climbs to M6 and runs west along the channel's edge to x 20.5 um, drops
+over tile 0 on M7 to y 18.8 um, runs east under the tile on M6 and M4 to x
+91 um, and climbs north on M3 and M2 along the tile's east side to the
+stage. The stage and the spoke's last repeater (wire9889, at 100.01, 93.96
+um) stand at the mouth of the channel between tiles 0 and 2, where the
+data of both tiles enter it; the direct way along the channel (52 um) had
+no room left on the layers between. Any ECO on the delay stages only takes
+out what the tree put in: tile 0 had six BUFx2 stages, all taken out in the
+trial, and still arrives 40 ps after tile 3. At FF the detour's wire delay
+weighs more against the stages than at SS (the trial's spread is 128.6 ps
+at FF against 119.7 ps at SS), so a fix that removes gates cannot close
+both corners; the wire itself has to become short. This is the third attempt on the flat skew after the memory lead and
 leaf-copy changes of run top_signoff_7 and the flavour balance of 5_skew.
 What the figures point to next: hold buffers where a bypass would break
 hold, and a tree that sees the routed spokes (global routes of the clock
