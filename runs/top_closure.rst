@@ -570,7 +570,7 @@ um) stand at the mouth of the channel between tiles 0 and 2, where the
 data of both tiles enter it; the direct way along the channel (52 um) had
 no room left on the layers between. Any ECO on the delay stages only takes
 out what the tree put in: tile 0 had six BUFx2 stages, all taken out in the
-trial, and still arrives 40 ps after tile 3. At FF the detour's wire delay
+trial, and still arrives 55 ps after tile 3. At FF the detour's wire delay
 weighs more against the stages than at SS (the trial's spread is 128.6 ps
 at FF against 119.7 ps at SS), so a fix that removes gates cannot close
 both corners; the wire itself has to become short. This is the third attempt on the flat skew after the memory lead and
