@@ -120,6 +120,84 @@ ps, worst slew 0.291 ns, IR 2.269% / 2.108%, IR split 2.497% / 2.319%, power
 4,416 cells of other logic, hold signal at least 73.2 ps (setup, SS) and
 67.7 ps (hold, FF), flat skew 202.5 / 180.1 ps and flat hold -12.4 ps.
 
+Second build from an empty folder
+---------------------------------
+
+To meet the rule of a build from an empty folder, a second clone, of
+commit b9d2be3, whose flow is that of 24c13f5 (no input of any stage
+differs: ``git diff 24c13f5 b9d2be3 -- flow rtl constraints designs model
+design.json Makefile`` is empty), was built by ``make -j2 signoff`` from an
+empty folder. It started at 22:31 UTC on 2026-12-26 and was cut in the
+top's route when that session ended, with the tile and the top up to its
+clock tree finished. At 23:48 the clone was moved to commit afb43cc, which
+changes documents, records and the text of one pending row, and ``make
+-j2 signoff`` was run again: it kept every finished stage, since no
+stage's inputs had changed, and started the top's route again.
+
+====================================================================  =============  ==============================
+Command                                                               Time           Result
+====================================================================  =============  ==============================
+``git clone`` of commit b9d2be3, no build folder                      22:31          .
+``make -j2 signoff``: tile synthesis to views                         22:31 - 22:59  the same databases as before, bit for bit
+``make -j2 signoff``: top synthesis, floorplan, placement, tree       22:31 - 23:14  placement differs (22 edge registers flipped)
+(session cut; clone moved to afb43cc)                                 23:48          .
+``make -j2 signoff``: ``signoff run signoff/nlc_tile.toml``           23:48 - 23:57  SIGNOFF PASS (tile_signoff_4)
+``signoff run signoff/nlc_tile.toml --release``                       23:57 - 00:04  SIGNOFF PASS
+``make -j2 signoff``: top route (5_route)                             23:48 - 01:13  0 violations
+``make -j2 signoff``: top ECO rounds (5_eco, 5_eco2)                  01:14 - 03:10  0 violations each
+``make -j2 signoff``: top flavour swaps (5_vt)                        03:10 - 03:14  40 swaps
+``make -j2 signoff``: top repeaters (5_slew)                          03:14 - 04:24  every net routed
+``make -j2 signoff``: clock balance (5_skew), finish, GDS, views      04:24 - 04:39  flat spread 87.6 ps at SS
+``make -j2 signoff``: ``signoff run signoff/nlc_top.toml``            04:40 - 04:58  SIGNOFF FAIL (top_signoff_11)
+``make -j2 signoff``: project checks                                  05:00 -        running at landing
+====================================================================  =============  ==============================
+
+The top's whole run, top_signoff_11::
+
+    FAIL  slack        40 of 42 items passed
+          fail hold/func/FF: -6.9e-05 ns (at least 0), u_feed_in.data_p0[19]_reg/QN to
+               u_feed_in.data_p0[3]_reg/SI; 1 of 11394 endpoints miss, by 6.9e-05 ns in all
+    FAIL  record       15 of 17 items passed
+          fail cell_area_um2: 3968.5, recorded as 4127.9 (within 82.6)
+          fail wire_length_um: 6.2409e+05, recorded as 6.395e+05 (within 1.28e+04)
+    SIGNOFF FAIL nlc_top (not signed off): 27 passed; failed: slack, record
+
+Every other group passed: setup +14.85 ps at SS, port skew 41.2 ps at SS
+and 34.4 ps at FF, clock-pin slew 48.0 ps, worst slew 0.3025 ns, IR drop
+2.266% / 2.106% and power 177.7 mW (estimates), 25,791 placed cells, 0 DRC
+and router violations, lvs, routing and grid. The project's flat timing
+check was run on the run's netlists and extraction beside ``make``
+(results below); the checks that ``make signoff`` runs after the two
+levels' runs were still running when these records were written.
+
+The tile repeated the build of 9f5b588 bit for bit (the same final database
+and netlist), and its whole run and ``--release`` run passed with the
+figures of tile_signoff_2 and tile_signoff_3.
+
+The top did not repeat the build of 24c13f5. Its placement flipped 22
+registers in the edge strips differently, the only placement step that
+flips cells (optimize_mirroring) chose differently from run to run, and
+every later stage parted from there (runs/top_closure.rst, sections
+"Second clean build" and "Placement repeatability"). On this build:
+
+- the flat skew over every smp_clk register and memory clock pin meets
+  the target: 87.6 ps at SS and 74.5 ps at FF (tile 0's last clock net did
+  not take the detour of the build of 24c13f5);
+- hold at FF misses by 0.069 ps on one path, u_feed_in.data_p0[19]_reg/QN
+  to u_feed_in.data_p0[3]_reg/SI, in both modes, in sign-off and in the
+  flat check (-0.1 ps): the routes of 5_eco2 and 5_slew took hold from its
+  repaired +6.0 ps to -0.1 ps, and no stage after them repairs hold;
+- the whole run also compares its figures with the record of
+  top_signoff_10, which this build does not repeat.
+
+So this build gives no release. The top's ``--record`` run, started beside
+the whole run, was stopped once the hold miss showed, and no ``--release``
+run of the top was made from it. The placement is made repeatable by
+commit 8c1a8a8 (placement without optimize_mirroring; two placements of
+one floorplan database then gave the same database), which comes after
+the release and has not been built; a hold repair after the last route
+has not been written.
+
 Open items
 ----------
 
@@ -127,6 +205,13 @@ Open items
   against 100 ps, flat hold -12.4 ps at FF (func) and -10.3 ps (shift) at
   tile 0's input registers; tile 0's clock arrives about 170 ps late through
   a global-route detour of its last clock net.
-- The release commit was not built from an empty build folder (above).
+- Tile 0's detour decides the flat skew: the second build from an empty
+  folder met it (87.6 ps at SS, 74.5 ps at FF) but missed hold by 0.069 ps
+  at FF (above).
+- The release commit was not built from an empty build folder. The build
+  from an empty folder of the same flow did not repeat the release build
+  and fails sign-off on that hold path; the placement that made it part is
+  made repeatable after the release (commit 8c1a8a8, not yet built), and a
+  hold repair after the last route is still to be written.
 - The lock check had nothing to compare in the clone (N/A), as on CI;
   ``signoff lock`` in the working checkout read LOCK PASS.

@@ -611,6 +611,92 @@ the change (1,291 copies, all within 12 um) and fails it after::
     FAIL  tile registers  1532 of 1599 per-tile copies reached from a tile pin, ...; 1 further out,
           first tile_x[5]_reg 59.6 um from g_tile[0].u_tile
 
+Second clean build (run top_signoff_11)
+=======================================
+
+The release build of runs/release_1_0.rst, a second clone of the same flow
+built from an empty folder, ran every stage of the top again. Its
+placement came out different from the build of 24c13f5 (next section),
+and so did every stage after it. The stages' own readings, at SS for setup
+and FF for hold, from the stage logs::
+
+    5_route   route 23:48 - 01:13, 0 violations
+    5_eco     start setup -2.0 ps, hold -7.1 ps, 113 pins over slew; repair 13.0 / 6.2 ps, 0 over
+    5_eco2    start setup 8.3 ps, hold -2.7 ps, 25 pins over slew; repair 8.3 / 6.0 ps, 15 over
+    5_vt      start setup 13.7 ps, hold 0.1 ps, 38 pins over 288 ps; 40 swaps, 6 over 320 ps
+    5_slew    13 load pins over 288 ps; repeaters, every wire routed again (65 min), every net routed
+    5_skew    flat spread 119.7 -> 87.6 ps at SS by 58 flavour swaps; setup 14.8 ps, hold -0.1 ps
+
+Tile 0's last clock net did not take the long way round this time: the flat
+spread before 5_skew was 119.7 ps (202.5 ps in the build of 24c13f5), and
+the flavour swaps of 5_skew brought it within the target. The project's
+flat timing check on this build's sign-off netlists and extraction::
+
+    PASS  skew  smp_clk slow    87.6 ps (at most 100) over 15328 clock pins
+    INFO  memories smp_clk slow  8 clock pins 20.6 to 39.5 ps ahead of the registers' mean
+    PASS  skew  smp_clk fast    74.5 ps (at most 100) over 15328 clock pins
+    PASS  setup func  slow  worst slack     14.8 ps
+    FAIL  hold  func  fast  worst slack     -0.1 ps  at u_feed_in.data_p0[3]_reg/SI
+    PASS  hold  shift fast  worst slack      5.5 ps
+
+The whole sign-off run of this build (top_signoff_11, in ``make signoff``)
+fails on the same path::
+
+    FAIL  slack        40 of 42 items passed
+          fail hold/func/FF: -6.9e-05 ns (at least 0), u_feed_in.data_p0[19]_reg/QN to
+               u_feed_in.data_p0[3]_reg/SI; 1 of 11394 endpoints miss, by 6.9e-05 ns in all
+          fail hold/shift/FF: the same path
+    FAIL  record       cell area 3968.5 against 4127.9 um2 recorded, wire length 624,090
+                       against 639,497 um (this build does not repeat top_signoff_10)
+    SIGNOFF FAIL nlc_top (not signed off): 27 passed; failed: slack, record
+
+Every other group passed: setup +14.85 ps at SS, port skew 41.2 / 34.4 ps,
+clock-pin slew 48.0 ps, worst slew 0.3025 ns, IR 2.266% / 2.106%, power
+177.7 mW, 0 DRC violations.
+
+The floorplan check of the working checkout (with the tile-register item
+of section "Per-tile copies behind hold buffers") passes on this build's
+final layout: 0 of 3,863 channel cells are other logic, and 1,533 of 1,599
+per-tile copies are reached, each within 8.4 um of its tile.
+
+The hold margin went in the routed ECO stages: 5_eco2 repaired hold to
++6.0 ps on its estimate, its route and extraction left +0.1 ps, and the
+route of 5_slew took that to -0.1 ps. No stage after 5_eco2 repairs hold:
+5_vt and 5_skew only keep hold from falling below its starting value, and
+5_slew does not read it. In the build of 24c13f5 the same stages ended at
++4.5 ps. The fix that this points to is a hold repair after the last route
+that changes no wire (slower flavours of the cells on the path, as 5_vt
+swaps the other way), as a scripted stage; it was not written in this
+session.
+
+Placement repeatability
+=======================
+
+A second build of the same flow from an empty folder (run top_signoff_11,
+section "Second clean build" below and runs/release_1_0.rst) gave the same
+tile, bit for bit, and the same top up to
+its floorplan database, but a different top placement: 22 lines of the
+placed DEF differ, all orientations (N against FN, FS against S) of
+per-tile copies standing in the edge strips beside tiles 1 and 7
+(u_feed_out.g_tile[1] and g_tile[7] y_g1 registers), every position the
+same. From there on the builds part: at the route stage, 659 against 912
+repair buffers and 177 against 1,007 hold buffers, cell area 4,204.6
+against 4,365.5 um2.
+
+Only optimize_mirroring, which ends the placement stage, flips a cell to
+FN or S. The stage was run four times more on the floorplan database of
+the release build, outside make (4 threads, as in the flow). With the
+mirroring step the four placed DEFs all differ from one another and from
+both builds (4 to 26 lines, always orientations of those edge registers,
+whose two orientations give the same wire length); without it two runs
+gave the same DEF and the same database, byte for byte. The tile's whole
+flow repeated bit for bit in both builds; whether the top's later stages
+repeat on equal inputs has not been tested.
+
+The fix, placement without optimize_mirroring at both levels, is commit
+8c1a8a8. It changes the placement of both levels, so every stage after it
+is redone, and it has not been built yet.
+
 Before and after
 ================
 

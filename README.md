@@ -36,7 +36,7 @@ they are estimates.
 | Tile utilization | 58% | 57.93% routed, taps included, in a 85.050 x 65.880 um die | tile_signoff_2 |
 | Channels | at most 12 um, repeaters and per-tile registers only | 9 channels of 2.184 to 11.958 um; 0 of 4,416 channel cells are other logic; 1,532 of 1,599 per-tile copies reached from their tile pins, each within 8.4 um of its tile (47 clock gates and 20 registers behind a wider fanout not reached) | top_signoff_10 (floorplan check) |
 | Keep-out | 22 x 22 um at 40% / 30%, M1 to M5 | placed, blocked, 19.0 um from the nearest tile | top_signoff_10 (floorplan check) |
-| Skew | at most 100 ps over every smp_clk register and memory, flat | 202.5 ps at SS and 180.1 ps at FF (missed; tile 0 late by about 170 ps); memories 49.2 to 69.2 ps ahead of the registers' mean; tile alone 15.0 ps port skew | top_signoff_10 (flat timing), tile_signoff_2 |
+| Skew | at most 100 ps over every smp_clk register and memory, flat | 202.5 ps at SS and 180.1 ps at FF (missed; tile 0 late by about 170 ps); in a second build of the same flow from an empty folder 87.6 / 74.5 ps (met), where sign-off misses hold by 0.069 ps (top_signoff_11); memories 49.2 to 69.2 ps ahead of the registers' mean; tile alone 15.0 ps port skew | top_signoff_10 (flat timing), tile_signoff_2 |
 | Port skew | within 5% of the period of the mean | 41.5 ps at SS, 36.9 ps at FF, against 47.05 ps | top_signoff_10 |
 | Slew | 0.32 ns | tile 0.211 ns; top 0.291 ns | tile_signoff_2, top_signoff_10 |
 | IR drop | 3% per rail, 0.3% tile, 2.7% top (estimates) | tile 0.228% / 0.210%; top 2.269% / 2.108%; sum 2.497% / 2.319% | tile_signoff_2, top_signoff_10 (IR split check) |
@@ -97,6 +97,17 @@ flow (runs/top_closure.rst, section "Stage bypass trial"): it routed clean
 and read a flat spread of 119.7 ps at SS, still over 100 ps, and it is not
 in the flow.
 
+A second build of the same flow from an empty folder showed that the flat
+skew turns on that one route: there tile 0's last clock net took no
+detour, and the flat skew read 87.6 ps at SS and 74.5 ps at FF, within the
+target. That build fails sign-off by 0.069 ps of hold at FF on one scan
+path, since the routes of the last ECO stages took hold from +6.0 ps to
+-0.1 ps and no stage after them repairs hold. It also showed that the
+top's placement does not repeat: optimize_mirroring flipped 22 edge
+registers differently (runs/top_closure.rst, sections "Second clean
+build" and "Placement repeatability"). Commit 8c1a8a8 takes that step out
+of the placement of both levels; it has not been built.
+
 `make handoff` wrote both levels' views from the same builds into
 build/handoff (24 files): GDS, abstract LEF with a window at every signal
 pin, Liberty and SPEF at SS, TT and FF, the final netlists, the func and
@@ -137,8 +148,18 @@ commit 8ed6586, which changes records only (runs/release_1_0.rst).
   folder on the release commit: the clone was built from an empty folder
   at commit 9f5b588 and moved to the release commit, where make redid the
   stages whose inputs had changed (the top's 5_slew and every stage after
-  it, both sign-off runs and the project's checks). A build of the release
-  commit from an empty folder has not been run.
+  it, both sign-off runs and the project's checks).
+- A second build of the same flow from an empty folder (commits b9d2be3
+  and afb43cc, whose stage inputs equal 24c13f5's) did not repeat it. The
+  tile came out bit for bit the same and passed its whole run
+  (tile_signoff_4) and `--release`. The top's placement flipped 22 edge
+  registers differently, every later stage parted, and its whole run
+  (top_signoff_11) fails hold at FF by 0.069 ps on one scan path
+  (u_feed_in.data_p0[19]_reg to data_p0[3]_reg/SI), while the flat skew
+  there meets the target (87.6 ps at SS, 74.5 ps at FF). No release run was
+  made from it. The placement is made repeatable in commit 8c1a8a8, after
+  the release, which has not been built; a hold repair after the last
+  route is still to be written.
 
 ## Use
 
