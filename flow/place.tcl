@@ -47,8 +47,12 @@ foreach tie_port $tie_cells {
 # ----------------------------------------------------------------------------
 # Legal placement
 # ----------------------------------------------------------------------------
+# No optimize_mirroring: on the top it chose different flips for a few
+# registers at the die edge from run to run, with equal wire length either
+# way, so that two builds from the same inputs parted from here on (four
+# placements of one floorplan database, four results; without it, two
+# placements gave the same database).
 detailed_placement
-optimize_mirroring
 estimate_parasitics -placement
 
 write_report 3_place {
