@@ -134,7 +134,7 @@ The tree builder balances the tile spokes against the top's registers on
 placement parasitics. On the routed top a spoke that ends in a long wire
 reaches its tile late and with a slow edge, which the tile's first buffer
 stretches again, so on run top_signoff_7 the routed tiles spread about 51 ps
-at SS and the flat skew read 113.6 ps. The top's last ECO stage (5_skew)
+at SS and the flat skew read 113.6 ps. The top's clock ECO stage (5_skew)
 therefore reads the flat latencies in sta, with the tile's routed netlist and extraction in each
 slot, and moves the delay stages that clock one tile, one memory or one top
 register alone to a faster or slower flavour of the same footprint until
@@ -143,7 +143,17 @@ hold margin. No cell moves and no wire changes. Flavours move a tile by
 about 25 ps at most. On the build of run top_signoff_10 the global route
 took the last clock net into tile 0 around the tile (about 240 um), tile 0
 arrived about 170 ps after the other tiles, and the flat skew read 202.5 ps
-at SS after 5_skew, a miss that stands open.
+at SS after 5_skew, a miss that stands open. In a second build of the same
+flow tile 0's clock net took no detour, and the flat skew read 87.6 ps at SS
+and 74.5 ps at FF after 5_skew.
+
+The routes of the ECO stages take back some of the hold that they repair.
+The last stage before the finish (5_hold) therefore reads the repeater
+stage's extraction and, while the worst hold slack at FF is under 2 ps,
+moves a cell of the worst hold path's data part, the launching register
+first, to a slower flavour of the same footprint, keeping each move only
+if hold rises and setup stays at its floor. No cell moves and no wire
+changes.
 
 The two clocks meet only in nlc_ring_slave. Every crossing is a two-flop
 synchronizer (nlc_sync) on a request, an acknowledge or the smp_clk reset, or

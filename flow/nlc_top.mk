@@ -53,7 +53,8 @@ TOP_SLEW_INPUTS      := $(TOP_BUILD)/5_vt.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) f
                         flow/lib/routed.tcl
 TOP_SKEW_INPUTS      := $(TOP_BUILD)/5_slew.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/eco_skew.tcl \
                         flow/eco_skew_flat.tcl flow/flat_clock.tcl $(TOP_TILE_FLAT)
-TOP_FINISH_INPUTS    := $(TOP_BUILD)/5_skew.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/finish.tcl
+TOP_HOLD_INPUTS      := $(TOP_BUILD)/5_skew.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/eco_hold.tcl
+TOP_FINISH_INPUTS    := $(TOP_BUILD)/5_hold.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/finish.tcl
 TOP_GDS_INPUTS       := $(TOP_BUILD)/6_final.def $(TOP_TILE_VIEWS) $(TOP_TILE_GDS) flow/nlc_top/stream_gds.py
 TOP_VIEW_INPUTS      := $(TOP_BUILD)/6_final.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) \
                         flow/nlc_top/views.tcl constraints/nlc_top.views.sdc flow/lef_pin_windows.py
@@ -67,7 +68,7 @@ top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place:     $(TOP_BUILD)/3_place.odb
 top-cts:       $(TOP_BUILD)/4_cts.odb
 top-route:     $(TOP_BUILD)/5_route.odb
-top-eco:       $(TOP_BUILD)/5_skew.odb
+top-eco:       $(TOP_BUILD)/5_hold.odb
 top-final:     $(TOP_BUILD)/6_final.gds $(TOP_VIEWS)
 
 # Content hashes
@@ -81,6 +82,7 @@ $(TOP_HASH)/5_eco2.sha256:      $(TOP_ECO2_INPUTS) TOP_FORCE
 $(TOP_HASH)/5_vt.sha256:        $(TOP_VT_INPUTS) TOP_FORCE
 $(TOP_HASH)/5_slew.sha256:      $(TOP_SLEW_INPUTS) TOP_FORCE
 $(TOP_HASH)/5_skew.sha256:      $(TOP_SKEW_INPUTS) TOP_FORCE
+$(TOP_HASH)/5_hold.sha256:      $(TOP_HOLD_INPUTS) TOP_FORCE
 $(TOP_HASH)/6_final.sha256:     $(TOP_FINISH_INPUTS) TOP_FORCE
 $(TOP_HASH)/6_gds.sha256:       $(TOP_GDS_INPUTS) TOP_FORCE
 $(TOP_HASH)/6_views.sha256:     $(TOP_VIEW_INPUTS) TOP_FORCE
@@ -163,10 +165,17 @@ $(TOP_BUILD)/5_skew.odb: $(TOP_HASH)/5_skew.sha256
 	@mkdir -p $(TOP_LOG)
 	ECO_SOURCE=5_slew ECO_SPEF=5_slew ECO_TARGET=5_skew $(TOP_OPENROAD) -log $(TOP_LOG)/5_skew.log flow/eco_skew.tcl
 
+# Hold that the last routes took back is repaired by slower flavours of the
+# cells on the worst hold paths; no cell moves and no wire changes, so the
+# repeater stage's extraction still holds.
+$(TOP_BUILD)/5_hold.odb: $(TOP_HASH)/5_hold.sha256
+	@mkdir -p $(TOP_LOG)
+	ECO_SOURCE=5_skew ECO_SPEF=5_slew ECO_TARGET=5_hold $(TOP_OPENROAD) -log $(TOP_LOG)/5_hold.log flow/eco_hold.tcl
+
 # Fill, final database, DEF, netlist and SPEF
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v &: $(TOP_HASH)/6_final.sha256
 	@mkdir -p $(TOP_LOG)
-	FINISH_SOURCE=5_skew $(TOP_OPENROAD) -log $(TOP_LOG)/6_final.log flow/finish.tcl
+	FINISH_SOURCE=5_hold $(TOP_OPENROAD) -log $(TOP_LOG)/6_final.log flow/finish.tcl
 
 # GDS from the final DEF, the kit's cell layouts and the tile's GDS. The
 # memory is a black box with an abstract only.

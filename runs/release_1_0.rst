@@ -195,8 +195,8 @@ the whole run, was stopped once the hold miss showed, and no ``--release``
 run of the top was made from it. The placement is made repeatable by
 commit 8c1a8a8 (placement without optimize_mirroring; two placements of
 one floorplan database then gave the same database), which comes after
-the release and has not been built; a hold repair after the last route
-has not been written.
+the release; a hold repair after the last route (stage 5_hold) is added
+after it. Neither has been built.
 
 Open items
 ----------
@@ -211,7 +211,7 @@ Open items
 - The release commit was not built from an empty build folder. The build
   from an empty folder of the same flow did not repeat the release build
   and fails sign-off on that hold path; the placement that made it part is
-  made repeatable after the release (commit 8c1a8a8, not yet built), and a
-  hold repair after the last route is still to be written.
+  made repeatable after the release (commit 8c1a8a8) and a hold repair
+  after the last route (stage 5_hold) is added; neither has been built.
 - The lock check had nothing to compare in the clone (N/A), as on CI;
   ``signoff lock`` in the working checkout read LOCK PASS.

@@ -664,10 +664,25 @@ The hold margin went in the routed ECO stages: 5_eco2 repaired hold to
 route of 5_slew took that to -0.1 ps. No stage after 5_eco2 repairs hold:
 5_vt and 5_skew only keep hold from falling below its starting value, and
 5_slew does not read it. In the build of 24c13f5 the same stages ended at
-+4.5 ps. The fix that this points to is a hold repair after the last route
-that changes no wire (slower flavours of the cells on the path, as 5_vt
-swaps the other way), as a scripted stage; it was not written in this
-session.
++4.5 ps.
+
+The fix is a hold repair after the last route that changes no wire, the
+scripted stage 5_hold (flow/eco_hold.tcl), between 5_skew and the finish:
+while the worst hold slack at FF is under 2 ps it moves a cell of the
+worst path's data part, the launching register first, to a slower flavour
+of the same footprint, and keeps the move only if hold rises and setup
+stays at its floor. Run on this build's 5_skew database and 5_slew
+extraction, outside make, as a trial of the script::
+
+    ECO hold start: setup 14.8 ps at SS, hold -0.1 ps at FF, goal 2.0 ps
+    ECO hold: u_feed_in.data_p0[19]_reg  SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R,
+              u_feed_in.data_p0[3]_reg: hold -0.07 -> 1.99 ps, setup 14.8 ps
+    ECO hold: lane_w1[167]_reg           SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R,
+              u_delay_buffer.g_bank[0].g_column[2].u_sram.u_macro: hold 1.99 -> 2.26 ps, setup 14.8 ps
+    ECO hold repair: setup 14.8 ps at SS, hold -0.1 -> 2.3 ps at FF, 2 swaps
+
+The finish, sign-off and the flat check were not run on it; the stage is
+in the flow from the commit that adds it and has not been built there.
 
 Placement repeatability
 =======================

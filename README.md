@@ -88,7 +88,7 @@ Both come from tile 0's clock, which arrives about 170 ps after the other
 tiles'. Tile 0 is placed flipped, with its clock pin facing the channel
 between tiles 0 and 2; that channel is full, and the global route took the
 last net of the tile's clock chain around the tile (about 240 um, 42.9
-fF). The top's last ECO stage, 5_skew, moves a tile by flavour swaps of
+fF). The top's clock ECO stage, 5_skew, moves a tile by flavour swaps of
 its delay stages, about 25 ps at most. Sign-off times each tile by its
 view, from the tile's clock pin, and does not see the miss. A stage that
 takes delay stages out in front of a late tile, with every wire routed
@@ -102,7 +102,11 @@ skew turns on that one route: there tile 0's last clock net took no
 detour, and the flat skew read 87.6 ps at SS and 74.5 ps at FF, within the
 target. That build fails sign-off by 0.069 ps of hold at FF on one scan
 path, since the routes of the last ECO stages took hold from +6.0 ps to
--0.1 ps and no stage after them repairs hold. It also showed that the
+-0.1 ps and no stage after them repaired hold. A stage that does, 5_hold
+(slower flavours of the same footprint on the worst hold paths, no wire
+change), is now in the flow; on that build's database it took hold to
++2.3 ps with two swaps and setup unchanged, and has not been built
+through sign-off. It also showed that the
 top's placement does not repeat: optimize_mirroring flipped 22 edge
 registers differently (runs/top_closure.rst, sections "Second clean
 build" and "Placement repeatability"). Commit 8c1a8a8 takes that step out
@@ -158,8 +162,8 @@ commit 8ed6586, which changes records only (runs/release_1_0.rst).
   (u_feed_in.data_p0[19]_reg to data_p0[3]_reg/SI), while the flat skew
   there meets the target (87.6 ps at SS, 74.5 ps at FF). No release run was
   made from it. The placement is made repeatable in commit 8c1a8a8, after
-  the release, which has not been built; a hold repair after the last
-  route is still to be written.
+  the release, and a hold repair after the last route (stage 5_hold) is
+  added after it; neither has been built.
 
 ## Use
 
