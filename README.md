@@ -16,8 +16,10 @@ latest measurement. The tile's figures come from the build of commit
 3e487c6, which the clean build of commit 9f5b588 repeated (run
 tile_signoff_3). The top's come from the build of commit 24c13f5: a clone
 of 9f5b588 built from an empty folder, then moved to 24c13f5, where make
-redid the stages whose inputs had changed (5_slew and after); later
-commits change documents and records only. A run
+redid the stages whose inputs had changed (5_slew and after). Of the
+later commits, 8c1a8a8 changes the placement of both levels and 7eb3a28
+adds the top's stage 5_hold; a build of the current commit therefore
+redoes both levels from placement on, and has not been run. A run
 name refers to a record in runs/ (table of runs in runs/runs.csv). Power and
 IR figures of the top rest on the memory model's typical Liberty power, so
 they are estimates.
@@ -106,8 +108,8 @@ path, since the routes of the last ECO stages took hold from +6.0 ps to
 (slower flavours of the same footprint on the worst hold paths, no wire
 change), is now in the flow; on that build's database it took hold to
 +2.3 ps with two swaps and setup unchanged, and has not been built
-through sign-off. It also showed that the
-top's placement does not repeat: optimize_mirroring flipped 22 edge
+through sign-off. The second build also showed that the top's placement
+does not repeat: optimize_mirroring flipped 22 edge
 registers differently (runs/top_closure.rst, sections "Second clean
 build" and "Placement repeatability"). Commit 8c1a8a8 takes that step out
 of the placement of both levels; it has not been built.
