@@ -167,8 +167,18 @@ and 34.4 ps at FF, clock-pin slew 48.0 ps, worst slew 0.3025 ns, IR drop
 2.266% / 2.106% and power 177.7 mW (estimates), 25,791 placed cells, 0 DRC
 and router violations, lvs, routing and grid. The project's flat timing
 check was run on the run's netlists and extraction beside ``make``
-(results below); the checks that ``make signoff`` runs after the two
-levels' runs were still running when these records were written.
+(results below), and so were the hold-signal report, the Vt mix and the
+IR split (each with its own output folder, on the same netlists and
+reports)::
+
+    hold signal: PASS  0 misses in 2 sessions; setup at least 148.0 ps at SS, hold at least 67.7 ps at FF
+    vt mix: PASS  0.36 % SLVT of 212615 cells over all levels
+    ir split: PASS  VDD 0.228 % + 2.266 % = 2.494 %, VSS 0.210 % + 2.106 % = 2.316 % (at most 3)
+    scan shift: PASS  nlc_tile, 4 chains (in make signoff)
+
+The rest of the checks that ``make signoff`` runs after the two levels'
+runs (the top's scan shift, reset, floorplan and LEF pins) were still
+running when these records were written.
 
 The tile repeated the build of 9f5b588 bit for bit (the same final database
 and netlist), and its whole run and ``--release`` run passed with the
