@@ -3,6 +3,7 @@
 # ============================================================================
 source flow/lib/platform.tcl
 source flow/lib/stage.tcl
+source flow/lib/clock_route.tcl
 
 # A block may route on more threads than its other stages (FLOW_THREADS);
 # the count is fixed in the block's make file, so that a rerun repeats.
@@ -40,7 +41,9 @@ write_report 5_global_route {
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+straighten_clock_detours
 detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
+report_straightened
 
 save_stage 5_route
 

@@ -1,0 +1,223 @@
+# ============================================================================
+# clock_route.tcl : clock nets that the global router left on detours
+# ============================================================================
+# The global router reroutes a net only while the net crosses an overflowed
+# edge, and it gives clock nets no precedence. Where a channel between tiles
+# is full, a clock net that must run along it is sent round the tile, and
+# keeps that path. At the top this took the last net of tile 0's clock chain
+# round the whole tile (guides of about 240 to 285 um for a pin 59 um from
+# its driver), and tile 0 then arrived about 170 ps after the other tiles.
+# Marking the net for an incremental global route left the same detour.
+#
+# A two-pin net of the clock network (the trunk, the spokes, their repeaters
+# and every delay stage) is a detour when its guides are longer than
+# detour_factor times the distance of its two pins plus detour_allowance.
+# Its guides are then replaced by a direct path in the global router's own
+# form: a via stack at the driver, M7 up or down the driver's column, and M6
+# along the row of the load's access. A tile's pin on its top or bottom edge
+# is reached on M5 from the routing cell row that holds the tile's edge, or
+# the row just outside it, so that the M6 run lies along the tile's edge
+# (the tile blocks M1 to M5 only). The detailed router then routes the net
+# along that path, and the signal nets beside it make room on the detailed
+# tracks. Run after the last global route of a stage, since the global
+# router rewrites the guides of every net it routes.
+set detour_factor    1.5
+set detour_allowance 20.0
+
+proc guide_length {net} {
+    set total 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set total [expr {$total + max([$box dx], [$box dy])}]
+    }
+    return [expr {$total / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc two_pin_span {net} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+    }
+    if {[llength $boxes] != 2} {
+        return -1
+    }
+    lassign $boxes a b
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set ax [expr {([$a xMin] + [$a xMax]) / 2.0}]
+    set ay [expr {([$a yMin] + [$a yMax]) / 2.0}]
+    set bx [expr {([$b xMin] + [$b xMax]) / 2.0}]
+    set by [expr {([$b yMin] + [$b yMax]) / 2.0}]
+    return [expr {(abs($ax - $bx) + abs($ay - $by)) / $dbu}]
+}
+
+# Nets of the clock network: from each clock's source port through
+# buffers, inverters and clock gates, to the registers, memories and tiles
+proc clock_network_nets {} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    set todo {}
+    foreach clock [get_clocks *] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+                lappend todo [$bterm getNet]
+            }
+        }
+    }
+    while {[llength $todo]} {
+        set net [lindex $todo end]
+        set todo [lrange $todo 0 end-1]
+        if {[dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            foreach output {Y GCLK} {
+                set out [$inst findITerm $output]
+                if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+                    lappend todo [$out getNet]
+                }
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
+proc clock_detours {} {
+    set detours {}
+    foreach net [clock_network_nets] {
+        if {[$net getFirstOutput] eq "NULL" || [llength [$net getBTerms]]} continue
+        set span [two_pin_span $net]
+        if {$span < 0} continue
+        set length [guide_length $net]
+        if {$length > $::detour_factor * $span + $::detour_allowance} {
+            lappend detours [list $net $span $length]
+        }
+    }
+    return $detours
+}
+
+# Global routing cells: column and row of a point (dbu), and a cell's box
+proc gcell_index {point axis} {
+    set grid [[ord::get_db_block] getGCellGrid]
+    set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    set index 0
+    for {set i 1} {$i < [llength $lines]} {incr i} {
+        if {[lindex $lines $i] > $point} break
+        set index $i
+    }
+    return $index
+}
+
+proc gcell_box {column row {last_column -1} {last_row -1}} {
+    set block [ord::get_db_block]
+    set grid  [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set die [$block getDieArea]
+    if {$last_column < 0} { set last_column $column }
+    if {$last_row < 0} { set last_row $row }
+    set c1 [expr {min($column, $last_column)}]
+    set c2 [expr {max($column, $last_column)}]
+    set r1 [expr {min($row, $last_row)}]
+    set r2 [expr {max($row, $last_row)}]
+    set x2 [expr {$c2 + 1 < [llength $xs] ? [lindex $xs [expr {$c2 + 1}]] : [$die xMax]}]
+    set y2 [expr {$r2 + 1 < [llength $ys] ? [lindex $ys [expr {$r2 + 1}]] : [$die yMax]}]
+    return [odb::new_Rect [lindex $xs $c1] [lindex $ys $r1] $x2 $y2]
+}
+
+proc add_guide {net layer via_layer box {term 0}} {
+    set tech [[ord::get_db] getTech]
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $box 0]
+    if {$term} {
+        $guide setIsConnectedToTerm 1
+    }
+}
+
+# Where a pin is reached: a cell's pin by a via stack from M1 to M7 in its
+# own cell; a hardened block's pin on its top or bottom edge by M5 from the
+# row just outside the block, and a via stack from M5 to M7 there. Returns
+# the column and row of the stack's top.
+proc pin_access_guides {net iterm} {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set column [gcell_index $x x]
+    set row    [gcell_index $y y]
+    set inst   [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+        set layers {M1 M2 M3 M4 M5 M6 M7}
+        for {set i 0} {$i < 6} {incr i} {
+            add_guide $net [lindex $layers $i] [lindex $layers [expr {$i + 1}]] [gcell_box $column $row] [expr {$i == 0}]
+        }
+        return [list $column $row]
+    }
+    set outline [$inst getBBox]
+    set edge_distance [expr {min(abs([$box yMax] - [$outline yMax]), abs([$box yMin] - [$outline yMin]))}]
+    if {$edge_distance > [[ord::get_db_block] getDbUnitsPerMicron]} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] is not on its block's top or bottom edge"
+    }
+    if {abs([$box yMax] - [$outline yMax]) <= abs([$box yMin] - [$outline yMin])} {
+        set outside [gcell_index [expr {[$outline yMax] + 1}] y]
+    } else {
+        set outside [gcell_index [expr {[$outline yMin] - 1}] y]
+    }
+    add_guide $net M5 M5 [gcell_box $column $row $column $outside] 1
+    add_guide $net M5 M6 [gcell_box $column $outside]
+    add_guide $net M6 M7 [gcell_box $column $outside]
+    return [list $column $outside]
+}
+
+proc direct_guides {net} {
+    set driver [$net getFirstOutput]
+    set load {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver} {
+            set load $iterm
+        }
+    }
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    lassign [pin_access_guides $net $driver] driver_column driver_row
+    lassign [pin_access_guides $net $load] load_column load_row
+    if {$driver_row != $load_row} {
+        add_guide $net M7 M7 [gcell_box $driver_column $driver_row $driver_column $load_row]
+    }
+    add_guide $net M6 M7 [gcell_box $driver_column $load_row]
+    if {$driver_column != $load_column} {
+        add_guide $net M6 M6 [gcell_box $driver_column $load_row $load_column $load_row]
+    }
+}
+
+# Replaces the guides of every detoured clock net by its direct path, and
+# stops the stage if one is left on a detour.
+proc straighten_clock_detours {} {
+    set detours [clock_detours]
+    set ::straightened_nets {}
+    foreach detour $detours {
+        lassign $detour net span length
+        direct_guides $net
+        lappend ::straightened_nets [list $net $span]
+        puts [format "clock detour      %-40s pins %.1f um apart, guides %.1f um, direct path %.1f um" \
+            [$net getName] $span $length [guide_length $net]]
+    }
+    set left [clock_detours]
+    if {[llength $left]} {
+        error "[llength $left] clock nets still on detours after their direct paths, first [[lindex $left 0 0] getName]"
+    }
+    puts "clock detours     [llength $detours] clock nets given direct paths, none left"
+}
+
+# Wire length of each net given a direct path, once detail routed
+proc report_straightened {} {
+    foreach record $::straightened_nets {
+        lassign $record net span
+        puts [format "clock detour      %-40s pins %.1f um apart, routed:" [$net getName] $span]
+        report_wire_length -net [list [$net getName]] -detailed_route
+    }
+}
