@@ -143,9 +143,19 @@ hold margin. No cell moves and no wire changes. Flavours move a tile by
 about 25 ps at most. On the build of run top_signoff_10 the global route
 took the last clock net into tile 0 around the tile (about 240 um), tile 0
 arrived about 170 ps after the other tiles, and the flat skew read 202.5 ps
-at SS after 5_skew, a miss that stands open. In a second build of the same
-flow tile 0's clock net took no detour, and the flat skew read 87.6 ps at SS
-and 74.5 ps at FF after 5_skew.
+at SS after 5_skew. In a second build of the same flow tile 0's clock net
+took no detour, and the flat skew read 87.6 ps at SS and 74.5 ps at FF after
+5_skew.
+
+The global router gives clock nets no precedence, and the channels between
+the lower tile rows are full, so the last nets into tiles 0, 1, 2 and 4,
+whose clock pins face those channels, can be sent round their tiles. The
+route stage therefore gives every two-pin net of the clock network whose
+guides are longer than 1.5 times its pins' distance plus 20 um a direct path
+of guides before the detailed route: M7 along the driver's column and M6
+along the load's row, with a tile's pin reached on M5 at its edge, where the
+M6 run lies along the tile's edge. The stage stops if a clock net is still
+on a detour.
 
 The routes of the ECO stages take back some of the hold that they repair.
 The last stage before the finish (5_hold) therefore reads the repeater

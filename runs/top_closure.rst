@@ -712,6 +712,58 @@ The fix, placement without optimize_mirroring at both levels, is commit
 8c1a8a8. It changes the placement of both levels, so every stage after it
 is redone, and it has not been built yet.
 
+Clock detours at global route
+=============================
+
+The build of the repeatable placement (commit 7eb3a28, a clone built from
+an empty folder) was stopped after its clock tree, and its 4_cts database
+was routed globally outside make, with the route stage's layers and
+adjustment (3 threads, about 18 minutes). The global route sent the last
+net of the clock chain of each tile whose clock pin faces a lower channel
+round its tile, as in the release build (section "Stage bypass trial"):
+
+=======================  ==========================  =============  ======================
+Net                      Load                        Pins apart     Guides
+=======================  ==========================  =============  ======================
+smp_clk_delay9928        g_tile[0].u_tile/smp_clk    59.0 um        264.5 um
+smp_clk_delay9927        g_tile[1].u_tile/smp_clk    55.8 um        244.5 um
+smp_clk_delay9926        g_tile[2].u_tile/smp_clk    48.3 um        177.8 um
+smp_clk_delay9924        g_tile[4].u_tile/smp_clk    44.7 um        156.8 um
+net9915                  tile 3's local branch       88.8 um        168.7 um
+                         to u_feed_in's gate
+=======================  ==========================  =============  ======================
+
+The other tiles' last nets carry 14.8 to 73.5 um of guides. Tile 0's guide
+runs from the delay stage at the channel's east mouth (100.7, 94.2 um)
+south beside the tile, west along the die's lower strip, north over the
+tile on M7 and east along the channel's first row on M6 to the pin. Guide
+counts along the channel between tiles 0 and 2 on the release build show
+why: at x = 75 um every row of the channel holds 6 to 10 M4 guides and 4 to
+6 M6 guides, about the tracks that a routing cell offers after the
+adjustment, while M6 over tile 0 holds 0 to 2. The global router gives
+clock nets no precedence, and it reroutes a net only while the net crosses
+an overflowed edge, so a clock net that lost the channel in an early round
+keeps its detour.
+
+Marking the four nets for an incremental global route (their loads
+disconnected and connected again between -start_incremental and
+-end_incremental, three rounds) left every guide as it was, on the release
+build's 4_cts database (285.0, 125.4, 190.4 and 225.7 um for tiles 0, 1, 2
+and 4).
+
+The fix is in the route stage (flow/lib/clock_route.tcl, commit e066f8a).
+After the last global route and before the detailed route, every two-pin
+net of the clock network whose guides are longer than 1.5 times its pins'
+distance plus 20 um gets new guides in the global router's own form: a via
+stack at the driver, M7 along the driver's column, and M6 along the row of
+the load's access. A tile's pin is reached on M5 within the routing cell
+row that holds the tile's edge, so the M6 run lies along the tile's edge,
+over the tile or in the channel's first row. The stage stops if a net is
+still on a detour. On the saved global route above it gave direct paths of
+66.1, 63.3, 55.3, 51.3 and 98.0 um for the five nets. The tile's route has
+no such net (0 of its 12 two-pin clock nets); its 5_route database came out
+the same as before the change, and the tile's later stages were not redone.
+
 Before and after
 ================
 
