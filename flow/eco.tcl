@@ -3,6 +3,7 @@
 # ============================================================================
 source flow/lib/platform.tcl
 source flow/lib/stage.tcl
+source flow/lib/clock_route.tcl
 
 if {[info exists ::env(FLOW_THREADS)]} {
     set_thread_count $::env(FLOW_THREADS)
@@ -217,6 +218,7 @@ if {[info exists eco_reroute] && $eco_reroute eq "all"} {
 
 # The router can still stop on a pin that lost its access (DRT-1231). The
 # nets of that pin's cell are then routed again and the route is repeated.
+straighten_clock_detours
 utl::teeStringBegin
 set route_failed [catch {detailed_route -output_drc $report_dir/${eco_target}_drc.rpt -verbose 1} route_message]
 set route_log [utl::teeStringEnd]
@@ -243,6 +245,7 @@ if {$route_failed} {
     global_route -end_incremental
     detailed_route -output_drc $report_dir/${eco_target}_drc.rpt -verbose 1
 }
+report_straightened
 check_supply
 
 save_stage $eco_target

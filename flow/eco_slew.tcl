@@ -17,6 +17,7 @@
 source flow/lib/platform.tcl
 source flow/lib/stage.tcl
 source flow/lib/routed.tcl
+source flow/lib/clock_route.tcl
 
 # The make rule routes this stage on the routing thread count
 if {[info exists ::env(FLOW_THREADS)]} {
@@ -220,6 +221,7 @@ puts "ECO slew: all $destroyed routed nets routed again on their global routes"
 
 # The router can still stop on a pin that lost its access (DRT-1231). The
 # nets of that pin's cell are then routed again and the route is repeated.
+straighten_clock_detours
 utl::teeStringBegin
 set route_failed [catch {detailed_route -output_drc $report_dir/${eco_target}_drc.rpt -verbose 1} route_message]
 set route_log [utl::teeStringEnd]
@@ -245,6 +247,7 @@ if {$route_failed} {
     global_route -end_incremental
     detailed_route -output_drc $report_dir/${eco_target}_drc.rpt -verbose 1
 }
+report_straightened
 require_routed $block "ECO slew route"
 check_supply
 save_stage $eco_target

@@ -28,7 +28,7 @@ TILE_PLACE_INPUTS     := $(TILE_BUILD)/2_floorplan.odb $(TILE_LIBRARY) flow/plac
                          flow/scan_stitch.tcl
 TILE_CTS_INPUTS       := $(TILE_BUILD)/3_place.odb $(TILE_LIBRARY) flow/cts.tcl flow/nlc_tile/clock.tcl
 TILE_ROUTE_INPUTS     := $(TILE_BUILD)/4_cts.odb $(TILE_LIBRARY) flow/route.tcl flow/lib/clock_route.tcl
-TILE_ECO_INPUTS       := $(TILE_BUILD)/5_route.odb $(TILE_LIBRARY) flow/eco.tcl
+TILE_ECO_INPUTS       := $(TILE_BUILD)/5_route.odb $(TILE_LIBRARY) flow/eco.tcl flow/lib/clock_route.tcl
 TILE_FINISH_INPUTS    := $(TILE_BUILD)/5_eco.odb $(TILE_LIBRARY) flow/finish.tcl
 TILE_GDS_INPUTS       := $(TILE_BUILD)/6_final.def flow/nlc_tile/stream_gds.py
 TILE_VIEW_INPUTS      := $(TILE_BUILD)/6_final.odb $(TILE_LIBRARY) flow/nlc_tile/views.tcl \

@@ -46,11 +46,12 @@ TOP_PLACE_INPUTS     := $(TOP_BUILD)/2_floorplan.odb $(TOP_TILE_VIEWS) $(TOP_LIB
 TOP_CTS_INPUTS       := $(TOP_BUILD)/3_place.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) \
                         flow/cts.tcl flow/nlc_top/clock.tcl flow/nlc_top/cts_report.tcl
 TOP_ROUTE_INPUTS     := $(TOP_BUILD)/4_cts.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/route.tcl flow/lib/clock_route.tcl
-TOP_ECO_INPUTS       := $(TOP_BUILD)/5_route.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/names.tcl flow/eco.tcl
-TOP_ECO2_INPUTS      := $(TOP_BUILD)/5_eco.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/eco.tcl
+TOP_ECO_INPUTS       := $(TOP_BUILD)/5_route.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/names.tcl flow/eco.tcl \
+                        flow/lib/clock_route.tcl
+TOP_ECO2_INPUTS      := $(TOP_BUILD)/5_eco.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/eco.tcl flow/lib/clock_route.tcl
 TOP_VT_INPUTS        := $(TOP_BUILD)/5_eco2.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/eco_vt.tcl
 TOP_SLEW_INPUTS      := $(TOP_BUILD)/5_vt.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/eco_slew.tcl \
-                        flow/lib/routed.tcl
+                        flow/lib/routed.tcl flow/lib/clock_route.tcl
 TOP_SKEW_INPUTS      := $(TOP_BUILD)/5_slew.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/eco_skew.tcl \
                         flow/eco_skew_flat.tcl flow/flat_clock.tcl $(TOP_TILE_FLAT)
 TOP_HOLD_INPUTS      := $(TOP_BUILD)/5_skew.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/eco_hold.tcl

@@ -9,12 +9,13 @@
 # its driver), and tile 0 then arrived about 170 ps after the other tiles.
 # Marking the net for an incremental global route left the same detour.
 #
-# A two-pin net of the clock network (the trunk, the spokes, their repeaters
-# and every delay stage) is a detour when its guides are longer than
-# detour_factor times the distance of its two pins plus detour_allowance.
-# Its guides are then replaced by a direct path in the global router's own
-# form: a via stack at the driver, M7 up or down the driver's column, and M6
-# along the row of the load's access. A tile's pin on its top or bottom edge
+# A net of the clock network with at most detour_max_loads loads (the
+# trunk, the spokes, their repeaters, every delay stage, and a spoke that
+# also feeds its tile's local clock buffer) is a detour when its guides are
+# longer than detour_factor times the sum of its loads' distances from the
+# driver plus detour_allowance. Its guides are then replaced by a direct
+# path in the global router's own form: a via stack at the driver, M7 up or
+# down the driver's column, and M6 along the row of each load's access. A tile's pin on its top or bottom edge
 # is reached on M5 from the routing cell row that holds the tile's edge, or
 # the row just outside it, so that the M6 run lies along the tile's edge
 # (the tile blocks M1 to M5 only). The detailed router then routes the net
@@ -23,6 +24,7 @@
 # router rewrites the guides of every net it routes.
 set detour_factor    1.5
 set detour_allowance 20.0
+set detour_max_loads  4
 
 proc guide_length {net} {
     set total 0
@@ -33,24 +35,28 @@ proc guide_length {net} {
     return [expr {$total / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-proc two_pin_span {net} {
-    set boxes {}
-    foreach iterm [$net getITerms] {
-        lappend boxes [$iterm getBBox]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend boxes [$bterm getBBox]
-    }
-    if {[llength $boxes] != 2} {
+# Sum of the distances from the driver's pin to each load's pin (um), or
+# -1 for a net driven from a port or with more than detour_max_loads loads.
+# For a two-pin net this is the distance of its pins; a spoke that also
+# feeds a tile's local clock buffer has two or three loads.
+proc driver_load_span {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getBTerms]]} {
         return -1
     }
-    lassign $boxes a b
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set ax [expr {([$a xMin] + [$a xMax]) / 2.0}]
-    set ay [expr {([$a yMin] + [$a yMax]) / 2.0}]
-    set bx [expr {([$b xMin] + [$b xMax]) / 2.0}]
-    set by [expr {([$b yMin] + [$b yMax]) / 2.0}]
-    return [expr {(abs($ax - $bx) + abs($ay - $by)) / $dbu}]
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+    if {![llength $loads] || [llength $loads] > $::detour_max_loads} {
+        return -1
+    }
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set total 0.0
+    foreach load $loads {
+        set box [$load getBBox]
+        set total [expr {$total + abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
+    }
+    return [expr {$total / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
 # Nets of the clock network: from each clock's source port through
@@ -90,8 +96,7 @@ proc clock_network_nets {} {
 proc clock_detours {} {
     set detours {}
     foreach net [clock_network_nets] {
-        if {[$net getFirstOutput] eq "NULL" || [llength [$net getBTerms]]} continue
-        set span [two_pin_span $net]
+        set span [driver_load_span $net]
         if {$span < 0} continue
         set length [guide_length $net]
         if {$length > $::detour_factor * $span + $::detour_allowance} {
@@ -174,36 +179,42 @@ proc pin_access_guides {net iterm} {
 
 proc direct_guides {net} {
     set driver [$net getFirstOutput]
-    set load {}
-    foreach iterm [$net getITerms] {
-        if {$iterm ne $driver} {
-            set load $iterm
-        }
-    }
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
     foreach guide [$net getGuides] {
         odb::dbGuide_destroy $guide
     }
     lassign [pin_access_guides $net $driver] driver_column driver_row
-    lassign [pin_access_guides $net $load] load_column load_row
-    if {$driver_row != $load_row} {
-        add_guide $net M7 M7 [gcell_box $driver_column $driver_row $driver_column $load_row]
+    set accesses [lmap load $loads {pin_access_guides $net $load}]
+    set rows [concat $driver_row [lmap access $accesses {lindex $access 1}]]
+    set low  [tcl::mathfunc::min {*}$rows]
+    set high [tcl::mathfunc::max {*}$rows]
+    if {$low != $high} {
+        add_guide $net M7 M7 [gcell_box $driver_column $low $driver_column $high]
     }
-    add_guide $net M6 M7 [gcell_box $driver_column $load_row]
-    if {$driver_column != $load_column} {
-        add_guide $net M6 M6 [gcell_box $driver_column $load_row $load_column $load_row]
+    foreach access $accesses {
+        lassign $access load_column load_row
+        add_guide $net M6 M7 [gcell_box $driver_column $load_row]
+        if {$driver_column != $load_column} {
+            add_guide $net M6 M6 [gcell_box $driver_column $load_row $load_column $load_row]
+        }
     }
 }
 
-# Replaces the guides of every detoured clock net by its direct path, and
-# stops the stage if one is left on a detour.
+# Replaces the guides of every detoured clock net by its direct path, with
+# its wire taken off where it has one, and stops the stage if one is left on
+# a detour. The route stage and the ECO stages that route again call it
+# between their last global route and their detailed route.
 proc straighten_clock_detours {} {
     set detours [clock_detours]
     set ::straightened_nets {}
     foreach detour $detours {
         lassign $detour net span length
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
         direct_guides $net
         lappend ::straightened_nets [list $net $span]
-        puts [format "clock detour      %-40s pins %.1f um apart, guides %.1f um, direct path %.1f um" \
+        puts [format "clock detour      %-40s loads %.1f um from the driver, guides %.1f um, direct path %.1f um" \
             [$net getName] $span $length [guide_length $net]]
     }
     set left [clock_detours]
@@ -217,7 +228,7 @@ proc straighten_clock_detours {} {
 proc report_straightened {} {
     foreach record $::straightened_nets {
         lassign $record net span
-        puts [format "clock detour      %-40s pins %.1f um apart, routed:" [$net getName] $span]
+        puts [format "clock detour      %-40s loads %.1f um from the driver, routed:" [$net getName] $span]
         report_wire_length -net [list [$net getName]] -detailed_route
     }
 }
