@@ -144,9 +144,10 @@ proc add_guide {net layer via_layer box {term 0}} {
 }
 
 # Where a pin is reached: a cell's pin by a via stack from M1 to M7 in its
-# own cell; a hardened block's pin on its top or bottom edge by M5 from the
-# row just outside the block, and a via stack from M5 to M7 there. Returns
-# the column and row of the stack's top.
+# own routing cell; a macro's pin (a tile's on M5 at its top or bottom edge,
+# a memory's on M4 at its left edge) on its own layer out to the routing
+# cell that holds the macro's nearest edge, or the one just outside it, and
+# a via stack from there to M7. Returns the column and row of the stack.
 proc pin_access_guides {net iterm} {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -154,27 +155,34 @@ proc pin_access_guides {net iterm} {
     set column [gcell_index $x x]
     set row    [gcell_index $y y]
     set inst   [$iterm getInst]
+    set layers {M1 M2 M3 M4 M5 M6 M7}
     if {![[$inst getMaster] isBlock]} {
-        set layers {M1 M2 M3 M4 M5 M6 M7}
         for {set i 0} {$i < 6} {incr i} {
             add_guide $net [lindex $layers $i] [lindex $layers [expr {$i + 1}]] [gcell_box $column $row] [expr {$i == 0}]
         }
         return [list $column $row]
     }
+    set pin_layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+    set level [lsearch -exact $layers $pin_layer]
+    if {$level < 0} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] is on $pin_layer, outside M1 to M7"
+    }
     set outline [$inst getBBox]
-    set edge_distance [expr {min(abs([$box yMax] - [$outline yMax]), abs([$box yMin] - [$outline yMin]))}]
-    if {$edge_distance > [[ord::get_db_block] getDbUnitsPerMicron]} {
-        error "[$inst getName]/[[$iterm getMTerm] getName] is not on its block's top or bottom edge"
+    set edges [list \
+        S [expr {abs([$box yMin] - [$outline yMin])}] N [expr {abs([$box yMax] - [$outline yMax])}] \
+        W [expr {abs([$box xMin] - [$outline xMin])}] E [expr {abs([$box xMax] - [$outline xMax])}]]
+    lassign [lsort -real -stride 2 -index 1 $edges] edge
+    switch $edge {
+        S { set outside_column $column; set outside_row [gcell_index [expr {[$outline yMin] - 1}] y] }
+        N { set outside_column $column; set outside_row [gcell_index [expr {[$outline yMax] + 1}] y] }
+        W { set outside_row $row; set outside_column [gcell_index [expr {[$outline xMin] - 1}] x] }
+        E { set outside_row $row; set outside_column [gcell_index [expr {[$outline xMax] + 1}] x] }
     }
-    if {abs([$box yMax] - [$outline yMax]) <= abs([$box yMin] - [$outline yMin])} {
-        set outside [gcell_index [expr {[$outline yMax] + 1}] y]
-    } else {
-        set outside [gcell_index [expr {[$outline yMin] - 1}] y]
+    add_guide $net $pin_layer $pin_layer [gcell_box $column $row $outside_column $outside_row] 1
+    for {set i $level} {$i < 6} {incr i} {
+        add_guide $net [lindex $layers $i] [lindex $layers [expr {$i + 1}]] [gcell_box $outside_column $outside_row]
     }
-    add_guide $net M5 M5 [gcell_box $column $row $column $outside] 1
-    add_guide $net M5 M6 [gcell_box $column $outside]
-    add_guide $net M6 M7 [gcell_box $column $outside]
-    return [list $column $outside]
+    return [list $outside_column $outside_row]
 }
 
 proc direct_guides {net} {
