@@ -149,13 +149,15 @@ took no detour, and the flat skew read 87.6 ps at SS and 74.5 ps at FF after
 
 The global router gives clock nets no precedence, and the channels between
 the lower tile rows are full, so the last nets into tiles 0, 1, 2 and 4,
-whose clock pins face those channels, can be sent round their tiles. The
-route stage therefore gives every two-pin net of the clock network whose
-guides are longer than 1.5 times its pins' distance plus 20 um a direct path
-of guides before the detailed route: M7 along the driver's column and M6
-along the load's row, with a tile's pin reached on M5 at its edge, where the
-M6 run lies along the tile's edge. The stage stops if a clock net is still
-on a detour.
+whose clock pins face those channels, can be sent round their tiles, and so
+can the spokes that also feed those tiles' local clock buffers. The route
+stage, and each ECO stage that routes again, therefore gives every net of
+the clock network with at most four loads whose guides are longer than 1.5
+times the sum of its loads' distances from the driver plus 20 um a direct
+path of guides before the detailed route: M7 along the driver's column and
+M6 along each load's row, with a macro's pin reached on its own layer from
+its nearest edge (a tile's on M5, so that the M6 run lies along the tile's
+edge). The stage stops if a clock net is still on a detour.
 
 The routes of the ECO stages take back some of the hold that they repair.
 The last stage before the finish (5_hold) therefore reads the repeater

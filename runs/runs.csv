@@ -57,3 +57,7 @@ top-signoff-10,nlc_top,4,sign-off,27226,16.5,0.0,4.5,,0,4127.9,,top_closure.rst
 top-bypass-1,nlc_top,4,ECO,,21.3,,4.1,,0,,,top_closure.rst
 tile-signoff-4,nlc_tile,4,sign-off,23353,25.5,0.0,7.1,0,0,3035.6,57.9,release_1_0.rst
 top-signoff-11,nlc_top,4,sign-off,25791,14.8,0.0,-0.1,,0,3968.5,,top_closure.rst
+tile-signoff-5,nlc_tile,4,sign-off,23353,26.1,0.0,7.9,0,0,3036.7,58.0,top_closure.rst
+tile-signoff-6,nlc_tile,4,sign-off,23353,26.1,0.0,7.9,0,0,3036.7,58.0,top_closure.rst
+top-cts-7,nlc_top,4,clock tree,,10.3,0.0,10.0,,,,,top_closure.rst
+top-route-7,nlc_top,4,detailed route,,-13.9,-13.9,-59.2,0,0,,,top_closure.rst

@@ -17,9 +17,13 @@ latest measurement. The tile's figures come from the build of commit
 tile_signoff_3). The top's come from the build of commit 24c13f5: a clone
 of 9f5b588 built from an empty folder, then moved to 24c13f5, where make
 redid the stages whose inputs had changed (5_slew and after). Of the
-later commits, 8c1a8a8 changes the placement of both levels and 7eb3a28
-adds the top's stage 5_hold; a build of the current commit therefore
-redoes both levels from placement on, and has not been run. A run
+later commits, 8c1a8a8 changes the placement of both levels, 7eb3a28 adds
+the top's stage 5_hold, and e066f8a, cdb4290 and 7203ac1 give clock nets
+that the global router sent on detours a direct path in the route and ECO
+stages.
+A build of the current commit from an empty folder has run through the
+tile (signed off, run tile_signoff_5) and is in the top's route stage; it
+has not reached the top's sign-off (Status). A run
 name refers to a record in runs/ (table of runs in runs/runs.csv). Power and
 IR figures of the top rest on the memory model's typical Liberty power, so
 they are estimates.
@@ -38,7 +42,7 @@ they are estimates.
 | Tile utilization | 58% | 57.93% routed, taps included, in a 85.050 x 65.880 um die | tile_signoff_2 |
 | Channels | at most 12 um, repeaters and per-tile registers only | 9 channels of 2.184 to 11.958 um; 0 of 4,416 channel cells are other logic; 1,532 of 1,599 per-tile copies reached from their tile pins, each within 8.4 um of its tile (47 clock gates and 20 registers behind a wider fanout not reached) | top_signoff_10 (floorplan check) |
 | Keep-out | 22 x 22 um at 40% / 30%, M1 to M5 | placed, blocked, 19.0 um from the nearest tile | top_signoff_10 (floorplan check) |
-| Skew | at most 100 ps over every smp_clk register and memory, flat | 202.5 ps at SS and 180.1 ps at FF (missed; tile 0 late by about 170 ps); in a second build of the same flow from an empty folder 87.6 / 74.5 ps (met), where sign-off misses hold by 0.069 ps (top_signoff_11); memories 49.2 to 69.2 ps ahead of the registers' mean; tile alone 15.0 ps port skew | top_signoff_10 (flat timing), tile_signoff_2 |
+| Skew | at most 100 ps over every smp_clk register and memory, flat | 202.5 ps at SS and 180.1 ps at FF (missed; tile 0 late by about 170 ps); in a second build of the same flow from an empty folder 87.6 / 74.5 ps (met), where sign-off misses hold by 0.069 ps (top_signoff_11); memories 49.2 to 69.2 ps ahead of the registers' mean; tile alone 15.0 ps port skew; on the route of commit e066f8a, before the ECO stages, the eight tiles lie within 14.6 ps by their means, and tile 1 and 2's local registers are up to 150 ps late on three-pin spoke detours, which cdb4290 takes up (not yet built) | top_signoff_10 (flat timing), tile_signoff_2, runs/top_closure.rst ("Clock detours at global route") |
 | Port skew | within 5% of the period of the mean | 41.5 ps at SS, 36.9 ps at FF, against 47.05 ps | top_signoff_10 |
 | Slew | 0.32 ns | tile 0.211 ns; top 0.291 ns | tile_signoff_2, top_signoff_10 |
 | IR drop | 3% per rail, 0.3% tile, 2.7% top (estimates) | tile 0.228% / 0.210%; top 2.269% / 2.108%; sum 2.497% / 2.319% | tile_signoff_2, top_signoff_10 (IR split check) |
@@ -54,6 +58,25 @@ they are estimates.
 The design is not signed off to the specification: the flat timing of the
 top across both levels misses (below). The `signoff` command signs off both
 levels.
+
+The cause of the flat miss is found and fixed in the flow, and the fix has
+not yet been built through to sign-off. The global router gives clock nets
+no precedence, and the channels between the lower tile rows are full, so it
+sent the last clock nets into tiles 0, 1, 2 and 4, whose clock pins face
+those channels, round their tiles (157 to 355 um of guides for loads 45 to
+62 um away), on the release build and again on the repeatable placement.
+The route stage, and the ECO stages that route again, now give every clock
+net with up to four loads whose guides are longer than 1.5 times its loads'
+distance plus 20 um a direct path along the tile's edge (commits e066f8a,
+cdb4290 and 7203ac1; specification section 4). On the route of e066f8a the
+detailed route drew the four tile nets at 44 to 59 um, and the eight tiles
+lie within 14.6 ps of one another flat; the three-pin spoke nets of tiles
+1 and 2, which also feed their tiles' local clock buffers, were still on
+detours there, and cdb4290 takes them up (runs/top_closure.rst, section
+"Clock detours at global route"). An empty-folder build of the current
+flow signed off the tile again (tile_signoff_5: SIGNOFF PASS, setup +26.1
+ps, hold +7.9 ps; its `--record` run tile_signoff_6 passed too) and was in
+the top's route stage at the end of this record.
 
 nlc_tile passed a whole `signoff run` at 58% utilization (SIGNOFF PASS, run
 tile_signoff_2), again with the same figures in the clean build of commit
