@@ -130,7 +130,10 @@ are clocked about 170 ps after the other tiles', since the routed clock net
 into tile 0 takes a detour of about 240 um. Flat timing across both levels
 reads hold -12.4 ps at FF in func mode at tile 0's input registers
 (g_tile[0].u_tile/x_q[14]_reg/D) and -10.3 ps in shift mode. The block's
-timing views time each tile by its own view and do not show this.
+timing views time each tile by its own view and do not show this. The flow
+now gives such clock nets a direct path in the route stage; a build with
+that change has not yet reached sign-off, and the figures of this note stay
+those of run top_signoff_10 until it does.
 
 5 Floorplan and power
 =====================
