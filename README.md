@@ -22,8 +22,8 @@ the top's stage 5_hold, and e066f8a, cdb4290 and 7203ac1 give clock nets
 that the global router sent on detours a direct path in the route and ECO
 stages.
 A build of the current commit from an empty folder has run through the
-tile (signed off, run tile_signoff_5) and is in the top's route stage; it
-has not reached the top's sign-off (Status). A run
+tile (signed off, run tile_signoff_5) and through the top's route; it has
+not reached the top's sign-off (Status). A run
 name refers to a record in runs/ (table of runs in runs/runs.csv). Power and
 IR figures of the top rest on the memory model's typical Liberty power, so
 they are estimates.
@@ -73,10 +73,15 @@ detailed route drew the four tile nets at 44 to 59 um, and the eight tiles
 lie within 14.6 ps of one another flat; the three-pin spoke nets of tiles
 1 and 2, which also feed their tiles' local clock buffers, were still on
 detours there, and cdb4290 takes them up (runs/top_closure.rst, section
-"Clock detours at global route"). An empty-folder build of the current
+"Clock detours at global route"). The route of 7203ac1 drew all ten
+detoured clock nets at their loads' distance, and read flat before any ECO
+stage the spread is 103.7 ps at SS and 90.0 ps at FF, against 222.9 / 184.4
+ps before the three-pin fix and 202.5 / 180.1 ps in the release build after
+all its ECO stages; what is left lies in the top's own registers, which
+5_skew balances. An empty-folder build of the current
 flow signed off the tile again (tile_signoff_5: SIGNOFF PASS, setup +26.1
 ps, hold +7.9 ps; its `--record` run tile_signoff_6 passed too) and was in
-the top's route stage at the end of this record.
+the top's ECO stages at the end of this record.
 
 nlc_tile passed a whole `signoff run` at 58% utilization (SIGNOFF PASS, run
 tile_signoff_2), again with the same figures in the clean build of commit
