@@ -42,7 +42,7 @@ they are estimates.
 | Tile utilization | 58% | 57.93% routed, taps included, in a 85.050 x 65.880 um die | tile_signoff_2 |
 | Channels | at most 12 um, repeaters and per-tile registers only | 9 channels of 2.184 to 11.958 um; 0 of 4,416 channel cells are other logic; 1,532 of 1,599 per-tile copies reached from their tile pins, each within 8.4 um of its tile (47 clock gates and 20 registers behind a wider fanout not reached) | top_signoff_10 (floorplan check) |
 | Keep-out | 22 x 22 um at 40% / 30%, M1 to M5 | placed, blocked, 19.0 um from the nearest tile | top_signoff_10 (floorplan check) |
-| Skew | at most 100 ps over every smp_clk register and memory, flat | 202.5 ps at SS and 180.1 ps at FF (missed; tile 0 late by about 170 ps); in a second build of the same flow from an empty folder 87.6 / 74.5 ps (met), where sign-off misses hold by 0.069 ps (top_signoff_11); memories 49.2 to 69.2 ps ahead of the registers' mean; tile alone 15.0 ps port skew; on the route of commit e066f8a, before the ECO stages, the eight tiles lie within 14.6 ps by their means, and tile 1 and 2's local registers are up to 150 ps late on three-pin spoke detours, which cdb4290 takes up (not yet built) | top_signoff_10 (flat timing), tile_signoff_2, runs/top_closure.rst ("Clock detours at global route") |
+| Skew | at most 100 ps over every smp_clk register and memory, flat | 202.5 ps at SS and 180.1 ps at FF (missed; tile 0 late by about 170 ps); in a second build of the same flow from an empty folder 87.6 / 74.5 ps (met), where sign-off misses hold by 0.069 ps (top_signoff_11); memories 49.2 to 69.2 ps ahead of the registers' mean; tile alone 15.0 ps port skew; on the route of commit 7203ac1, which gives detoured clock nets a direct path, 103.7 ps at SS and 90.0 ps at FF before any ECO stage or 5_skew, with the eight tiles within 11.4 ps of one another by their means (build not yet through sign-off) | top_signoff_10 (flat timing), tile_signoff_2, runs/top_closure.rst ("Clock detours at global route") |
 | Port skew | within 5% of the period of the mean | 41.5 ps at SS, 36.9 ps at FF, against 47.05 ps | top_signoff_10 |
 | Slew | 0.32 ns | tile 0.211 ns; top 0.291 ns | tile_signoff_2, top_signoff_10 |
 | IR drop | 3% per rail, 0.3% tile, 2.7% top (estimates) | tile 0.228% / 0.210%; top 2.269% / 2.108%; sum 2.497% / 2.319% | tile_signoff_2, top_signoff_10 (IR split check) |
