@@ -140,7 +140,9 @@ through sign-off. The second build also showed that the top's placement
 does not repeat: optimize_mirroring flipped 22 edge
 registers differently (runs/top_closure.rst, sections "Second clean
 build" and "Placement repeatability"). Commit 8c1a8a8 takes that step out
-of the placement of both levels; it has not been built.
+of the placement of both levels; the empty-folder build of the current
+flow has placed both levels with it (the tile signed off), and whether two
+builds of the top then repeat has not been tested.
 
 `make handoff` wrote both levels' views from the same builds into
 build/handoff (24 files): GDS, abstract LEF with a window at every signal
@@ -193,7 +195,7 @@ commit 8ed6586, which changes records only (runs/release_1_0.rst).
   there meets the target (87.6 ps at SS, 74.5 ps at FF). No release run was
   made from it. The placement is made repeatable in commit 8c1a8a8, after
   the release, and a hold repair after the last route (stage 5_hold) is
-  added after it; neither has been built.
+  added after it; neither has been built through the top's sign-off.
 
 ## Use
 
