@@ -78,7 +78,10 @@ detoured clock nets at their loads' distance, and read flat before any ECO
 stage the spread is 103.7 ps at SS and 90.0 ps at FF, against 222.9 / 184.4
 ps before the three-pin fix and 202.5 / 180.1 ps in the release build after
 all its ECO stages; what is left lies in the top's own registers, which
-5_skew balances. An empty-folder build of the current
+5_skew balances. After the first ECO round flat hold passes (+3.9 ps at FF)
+and the spread is 105.0 / 92.0 ps; flat setup misses by 25.9 ps on a path
+into tile 1, where the top's reading through the tile's view gives +10.1
+ps, a difference not yet traced. An empty-folder build of the current
 flow signed off the tile again (tile_signoff_5: SIGNOFF PASS, setup +26.1
 ps, hold +7.9 ps; its `--record` run tile_signoff_6 passed too) and was in
 the top's ECO stages at the end of this record.
