@@ -48,6 +48,29 @@ set_max_delay $smp_period -ignore_clock_latency -from [get_clocks ring_clk] -to 
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks smp_clk]
 
 # ============================================================================
+# Input transitions
+# ============================================================================
+# The views' checks are scalars, each taken at the transition given here, so
+# they bound what the chip may deliver: data inputs from 0 to the
+# specification's slew limit of 320 ps, and the clocks from 0 to the 60 ps
+# clock-pin slew limit of sign-off. Setup checks then take the slowest data
+# edge with the fastest clock edge, and hold checks the fastest data edge
+# with the slowest clock edge. The fast view takes its clock-to-output
+# tables from a second model at the clocks' fastest edge
+# (flow/nlc_top/views.tcl).
+set view_data_slew_max  320
+set view_clock_slew_max 60
+set view_clock_ports [get_ports {smp_clk ring_clk}]
+set data_inputs [all_inputs]
+foreach clock_port $view_clock_ports {
+    set data_inputs [lsearch -all -inline -not $data_inputs $clock_port]
+}
+set_input_transition -min 0                    $data_inputs
+set_input_transition -max $view_data_slew_max  $data_inputs
+set_input_transition -min 0                    $view_clock_ports
+set_input_transition -max $view_clock_slew_max $view_clock_ports
+
+# ============================================================================
 # Port loads
 # ============================================================================
 set_load 4 [all_outputs]

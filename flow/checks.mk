@@ -177,3 +177,28 @@ formal:
 	    else echo "FAIL  $$name  bad case: $${verdict:-no status}, expected FAIL"; status=1; fi; \
 	done; \
 	exit $$status
+
+# ============================================================================
+# Fast view merge
+# ============================================================================
+# flow/view_merge.py on a cut of the tile's two fast-corner models: the
+# merged view takes hold_in's checks from the checks model and y_valid_out's
+# clock-to-output table from the arcs model. A pair that differs in more
+# than its numbers must stop the merge.
+.PHONY: check-view-merge
+check-view-merge:
+	@mkdir -p $(CHECKS_BUILD)
+	python3 flow/view_merge.py --checks tests/cases/view_merge_checks.lib --arcs tests/cases/view_merge_arcs.lib \
+	    --name nlc_tile_ff --out $(CHECKS_BUILD)/view_merge.lib
+	@grep -q 'values("75.36410")' $(CHECKS_BUILD)/view_merge.lib || \
+	    { echo "view merge: hold_in's hold check is not the checks model's"; exit 1; }
+	@grep -q 'values("219.31326,' $(CHECKS_BUILD)/view_merge.lib || \
+	    { echo "view merge: y_valid_out's clock-to-output table is not the arcs model's"; exit 1; }
+	@grep -q '^library (nlc_tile_ff)' $(CHECKS_BUILD)/view_merge.lib || \
+	    { echo "view merge: the library is not named nlc_tile_ff"; exit 1; }
+	sed 's/timing_type : hold_rising;/timing_type : setup_rising;/' tests/cases/view_merge_arcs.lib \
+	    > $(CHECKS_BUILD)/view_merge_bad.lib
+	python3 flow/view_merge.py --checks tests/cases/view_merge_checks.lib --arcs $(CHECKS_BUILD)/view_merge_bad.lib \
+	    --name nlc_tile_ff --out $(CHECKS_BUILD)/view_merge_bad_out.lib > $(CHECKS_BUILD)/view_merge_bad.log 2>&1; \
+	    $(call expect_failure,view_merge_bad,FAIL  line)
+	@echo "view merge: PASS"

@@ -32,7 +32,7 @@ TILE_ECO_INPUTS       := $(TILE_BUILD)/5_route.odb $(TILE_LIBRARY) flow/eco.tcl 
 TILE_FINISH_INPUTS    := $(TILE_BUILD)/5_eco.odb $(TILE_LIBRARY) flow/finish.tcl
 TILE_GDS_INPUTS       := $(TILE_BUILD)/6_final.def flow/nlc_tile/stream_gds.py
 TILE_VIEW_INPUTS      := $(TILE_BUILD)/6_final.odb $(TILE_LIBRARY) flow/nlc_tile/views.tcl \
-                         constraints/nlc_tile.views.sdc flow/lef_pin_windows.py
+                         constraints/nlc_tile.views.sdc flow/lef_pin_windows.py flow/view_merge.py
 
 # ----------------------------------------------------------------------------
 # Stage targets

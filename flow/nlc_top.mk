@@ -58,7 +58,7 @@ TOP_HOLD_INPUTS      := $(TOP_BUILD)/5_skew.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY)
 TOP_FINISH_INPUTS    := $(TOP_BUILD)/5_hold.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) flow/finish.tcl
 TOP_GDS_INPUTS       := $(TOP_BUILD)/6_final.def $(TOP_TILE_VIEWS) $(TOP_TILE_GDS) flow/nlc_top/stream_gds.py
 TOP_VIEW_INPUTS      := $(TOP_BUILD)/6_final.odb $(TOP_TILE_VIEWS) $(TOP_LIBRARY) \
-                        flow/nlc_top/views.tcl constraints/nlc_top.views.sdc flow/lef_pin_windows.py
+                        flow/nlc_top/views.tcl constraints/nlc_top.views.sdc flow/lef_pin_windows.py flow/view_merge.py
 
 # ----------------------------------------------------------------------------
 # Stage targets

@@ -17,6 +17,7 @@ STEPS = [
     ("top early",          "make --no-print-directory top-early"),
     ("floorplan check",    "make --no-print-directory check-floorplan"),
     ("floorplan bad case", "make --no-print-directory check-floorplan-fails"),
+    ("view merge",         "make --no-print-directory check-view-merge"),
     ("formal proofs",      "make --no-print-directory formal"),
 ]
 

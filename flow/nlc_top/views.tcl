@@ -21,7 +21,21 @@ read_sdc $sdc_views
 set_propagated_clock [all_clocks]
 read_spef $view_dir/${design}_$corner.spef
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+# The views SDC takes each input from its fastest to its slowest edge. The
+# fast view's clock-to-output tables, which bound hold in the chip, are
+# taken again at the clocks' fastest edge and merged in (flow/view_merge.py).
+if {$corner eq "ff"} {
+    set checks_model $view_dir/${design}_${corner}.checks.lib
+    set arcs_model   $view_dir/${design}_${corner}.arcs.lib
+    write_timing_model -library_name ${design}_$corner -cell_name $design $checks_model
+    set_input_transition -max 0 [get_ports {smp_clk ring_clk}]
+    write_timing_model -library_name ${design}_$corner -cell_name $design $arcs_model
+    exec python3 flow/view_merge.py --checks $checks_model --arcs $arcs_model --name ${design}_$corner \
+        --out $view_dir/${design}_$corner.lib >@ stdout 2>@ stderr
+    file delete $checks_model $arcs_model
+} else {
+    write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+}
 
 # The bloated abstract covers every used layer over the die, pins included.
 # Each signal pin then gets a window to the die edge on its own layer, so
