@@ -36,6 +36,14 @@ resolved, and read no other file. Each port delay is the budget of section
 ``-reference_pin`` names. That register is the one whose arrival lies
 nearest the mean over the block's registers of that clock.
 
+The Liberty views of both levels are characterized over input transitions:
+data inputs from 0 to 320 ps and clocks from 0 to 60 ps. Their setup checks
+take the slowest data edge with the fastest clock edge, their hold checks
+the fastest data edge with the slowest clock edge, and the clock-to-output
+tables take a 60 ps clock edge in the SS and TT views and the fastest clock
+edge in the FF view. They hold for a chip that keeps every data pin of the
+block within the 320 ps slew limit and each clock pin within 60 ps.
+
 The power and IR figures rest on a memory model with an abstract view and a
 typical corner only, in which each memory draws about 5.85 mW on the
 sustained workload, so they are estimates.

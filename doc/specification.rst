@@ -341,6 +341,22 @@ grad_valid_out           heights away
 The same budgets stand in the tile's sign-off configuration and in its
 constraints.
 
+The top is timed through the tile's Liberty views, whose setup and hold
+checks are single values, each taken at one input transition. The views are
+therefore characterized over the transitions that the top may deliver: data
+inputs from 0 to 320 ps, the slew limit of the requirement, which sign-off
+holds at every pin of the top, the tile's pins among them, and smp_clk from
+0 to 60 ps, sign-off's clock-pin slew limit. Setup checks take the slowest
+data edge with the fastest clock edge, hold checks the fastest data edge
+with the slowest clock edge, and the fast view's clock-to-output tables the
+fastest clock edge, so that each check bounds the flat one. The top's own
+views are characterized over the same ranges for the chip. Views taken at
+zero transition, as before commit 3b5b8f0, read paths into the tile
+optimistically: at SS the path from hold_in to hold_h1_reg is 20.6 ps
+slower at 80 ps of data slew than at none, and the top's placement delivers
+120 to 259 ps to hold_in (runs/top_closure.rst, section "Tile views at zero
+input transition").
+
 9 Sign-off names
 ================
 
