@@ -46,6 +46,11 @@ proc flat_latencies {} {
     if {[string first "flat clock session finished" $output] < 0} {
         error "flat clock session did not finish"
     }
+    # A SPEF node that sta cannot place leaves its net without parasitics
+    set lost [regexp -all -inline {\.spef line \d+, [^\n]* not found} $output]
+    if {[llength $lost]} {
+        error "flat clock session: [llength $lost] SPEF names are not in the netlist, e.g. [lindex $lost 0]"
+    }
     set groups [dict create]
     foreach line [split $output "\n"] {
         if {[regexp {^LATENCY (\S+) (\S+) (\S+)$} $line -> group latency pin]} {

@@ -67,7 +67,28 @@ proc open_stage {previous} {
     set_flow_rc
 }
 
+# An instance named as a net stops the stage: the SPEF that the stages
+# read maps instance and net names in one table, and sta then reads the
+# net's nodes as pins of the instance and drops them.
+proc check_instance_names {} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach net [$block getNets] {
+        dict set nets [$net getName] 1
+    }
+    set clashes {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $nets [$inst getName]]} {
+            lappend clashes [$inst getName]
+        }
+    }
+    if {[llength $clashes]} {
+        error "[llength $clashes] instances are named as a net, e.g. [lindex $clashes 0]"
+    }
+}
+
 proc save_stage {name} {
+    check_instance_names
     write_db $::build_dir/$name.odb
 }
 

@@ -75,8 +75,15 @@ proc place_clock_cell {inst x y} {
 }
 set fixed_clock_cells {}
 
-# New buffer from net input to a new net named output
+# New buffer from net input to a new net named output. A buffer named as
+# its own output net is given the suffix _buf: the flow's SPEF maps instance
+# and net names in one table, and sta read a node of such a net
+# (smp_clk_tile_2:20) as a pin of the buffer and dropped it, which left 118
+# of the top's nets without parasitics in every stage that reads it.
 proc clock_buffer {name input output x y} {
+    if {$name eq $output} {
+        set name ${name}_buf
+    }
     set inst [odb::dbInst_create $::clock_block $::branch_master $name]
     set net  [odb::dbNet_create $::clock_block $output]
     $net setSigType CLOCK
