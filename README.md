@@ -18,12 +18,14 @@ tile_signoff_3). The top's come from the build of commit 24c13f5: a clone
 of 9f5b588 built from an empty folder, then moved to 24c13f5, where make
 redid the stages whose inputs had changed (5_slew and after). Of the
 later commits, 8c1a8a8 changes the placement of both levels, 7eb3a28 adds
-the top's stage 5_hold, and e066f8a, cdb4290 and 7203ac1 give clock nets
+the top's stage 5_hold, e066f8a, cdb4290 and 7203ac1 give clock nets
 that the global router sent on detours a direct path in the route and ECO
-stages.
-A build of the current commit from an empty folder has run through the
-tile (signed off, run tile_signoff_5) and through the top's route; it has
-not reached the top's sign-off (Status). A run
+stages, 3b5b8f0 characterizes both levels' timing views over the input
+transitions that the level above may deliver, and 0f8219e renames the top
+clock buffers that bore their output nets' names, which had left 118 nets
+without parasitics in the flow's own timing. A build of 0f8219e from an
+empty folder has signed off the tile again (the same databases as before)
+and routed the top; it has not reached the top's sign-off (Status). A run
 name refers to a record in runs/ (table of runs in runs/runs.csv). Power and
 IR figures of the top rest on the memory model's typical Liberty power, so
 they are estimates.
@@ -42,7 +44,7 @@ they are estimates.
 | Tile utilization | 58% | 57.93% routed, taps included, in a 85.050 x 65.880 um die | tile_signoff_2 |
 | Channels | at most 12 um, repeaters and per-tile registers only | 9 channels of 2.184 to 11.958 um; 0 of 4,416 channel cells are other logic; 1,532 of 1,599 per-tile copies reached from their tile pins, each within 8.4 um of its tile (47 clock gates and 20 registers behind a wider fanout not reached) | top_signoff_10 (floorplan check) |
 | Keep-out | 22 x 22 um at 40% / 30%, M1 to M5 | placed, blocked, 19.0 um from the nearest tile | top_signoff_10 (floorplan check) |
-| Skew | at most 100 ps over every smp_clk register and memory, flat | 202.5 ps at SS and 180.1 ps at FF (missed; tile 0 late by about 170 ps); in a second build of the same flow from an empty folder 87.6 / 74.5 ps (met), where sign-off misses hold by 0.069 ps (top_signoff_11); memories 49.2 to 69.2 ps ahead of the registers' mean; tile alone 15.0 ps port skew; on the route of commit 7203ac1, which gives detoured clock nets a direct path, 103.7 ps at SS and 90.0 ps at FF before any ECO stage or 5_skew, with the eight tiles within 11.4 ps of one another by their means (build not yet through sign-off) | top_signoff_10 (flat timing), tile_signoff_2, runs/top_closure.rst ("Clock detours at global route") |
+| Skew | at most 100 ps over every smp_clk register and memory, flat | 202.5 ps at SS and 180.1 ps at FF (missed; tile 0 late by about 170 ps); in a second build of the same flow from an empty folder 87.6 / 74.5 ps (met), where sign-off misses hold by 0.069 ps (top_signoff_11); memories 49.2 to 69.2 ps ahead of the registers' mean; tile alone 15.0 ps port skew; on the route of commit 0f8219e, before any ECO stage or 5_skew, 111.0 ps at SS and 64.9 ps at FF, the tiles' means within 24.3 ps of one another and the top's own registers at 410.9 to 509.4 ps (flow extraction, outside make; build not yet through sign-off; the earlier route readings of 7203ac1 were taken with 118 clock nets unannotated) | top_signoff_10 (flat timing), tile_signoff_2, runs/top_closure.rst ("Clock detours at global route", "Clock buffers named as their nets") |
 | Port skew | within 5% of the period of the mean | 41.5 ps at SS, 36.9 ps at FF, against 47.05 ps | top_signoff_10 |
 | Slew | 0.32 ns | tile 0.211 ns; top 0.291 ns | tile_signoff_2, top_signoff_10 |
 | IR drop | 3% per rail, 0.3% tile, 2.7% top (estimates) | tile 0.228% / 0.210%; top 2.269% / 2.108%; sum 2.497% / 2.319% | tile_signoff_2, top_signoff_10 (IR split check) |
@@ -59,32 +61,48 @@ The design is not signed off to the specification: the flat timing of the
 top across both levels misses (below). The `signoff` command signs off both
 levels.
 
-The cause of the flat miss is found and fixed in the flow, and the fix has
-not yet been built through to sign-off. The global router gives clock nets
-no precedence, and the channels between the lower tile rows are full, so it
-sent the last clock nets into tiles 0, 1, 2 and 4, whose clock pins face
-those channels, round their tiles (157 to 355 um of guides for loads 45 to
-62 um away), on the release build and again on the repeatable placement.
-The route stage, and the ECO stages that route again, now give every clock
-net with up to four loads whose guides are longer than 1.5 times its loads'
-distance plus 20 um a direct path along the tile's edge (commits e066f8a,
-cdb4290 and 7203ac1; specification section 4). On the route of e066f8a the
-detailed route drew the four tile nets at 44 to 59 um, and the eight tiles
-lie within 14.6 ps of one another flat; the three-pin spoke nets of tiles
-1 and 2, which also feed their tiles' local clock buffers, were still on
-detours there, and cdb4290 takes them up (runs/top_closure.rst, section
-"Clock detours at global route"). The route of 7203ac1 drew all ten
-detoured clock nets at their loads' distance, and read flat before any ECO
-stage the spread is 103.7 ps at SS and 90.0 ps at FF, against 222.9 / 184.4
-ps before the three-pin fix and 202.5 / 180.1 ps in the release build after
-all its ECO stages; what is left lies in the top's own registers, which
-5_skew balances. After the first ECO round flat hold passes (+3.9 ps at FF)
-and the spread is 105.0 / 92.0 ps; flat setup misses by 25.9 ps on a path
-into tile 1, where the top's reading through the tile's view gives +10.1
-ps, a difference not yet traced. An empty-folder build of the current
-flow signed off the tile again (tile_signoff_5: SIGNOFF PASS, setup +26.1
-ps, hold +7.9 ps; its `--record` run tile_signoff_6 passed too) and was in
-the top's ECO stages at the end of this record.
+Three causes of the flat misses are now fixed in the flow, and no build
+with all three has yet reached sign-off:
+
+- Clock detours (commits e066f8a, cdb4290, 7203ac1). The global router
+  gives clock nets no precedence, and the channels between the lower tile
+  rows are full, so it sent the last clock nets into tiles 0, 1, 2 and 4
+  round their tiles (157 to 355 um of guides for loads 45 to 62 um away).
+  The route stage, and the ECO stages that route again, now give every
+  clock net with up to four loads whose guides are longer than 1.5 times
+  its loads' distance plus 20 um a direct path along the tile's edge
+  (specification section 4; runs/top_closure.rst, section "Clock detours
+  at global route").
+- Timing views at zero input transition (commit 3b5b8f0). The tile's views
+  gave each input one setup and one hold value, taken at a 0 ps edge, so
+  the top read paths into a tile optimistically: at SS the tile's path
+  from hold_in to hold_h1_reg is 20.6 ps slower at 80 ps of data slew than
+  at none, and the top delivers 120 to 259 ps there. A flat setup miss of
+  25.9 ps into tile 1 on the 7203ac1 build read +10.1 ps through the view.
+  Both levels' views are now characterized over 0 to 320 ps at data
+  inputs and 0 to 60 ps at clocks, setup at the slowest data edge and hold
+  at the slowest clock edge, and the fast view's clock-to-output tables at
+  the fastest clock edge (specification section 8; runs/top_closure.rst,
+  section "Tile views at zero input transition").
+- Clock buffers named as their nets (commit 0f8219e). The top's clock
+  builder named 47 buffers after their output nets, and sta then dropped
+  those nets' nodes from the flow's SPEF, leaving 118 of the top's nets,
+  the tile spokes among them, without parasitics in every ECO stage and in
+  5_skew's flat balance. The buffers now take the suffix _buf, and every
+  stage stops on an instance named as a net (runs/top_closure.rst, section
+  "Clock buffers named as their nets").
+
+An empty-folder build of 0f8219e signed off the tile (its databases equal
+those of the earlier builds: SIGNOFF PASS, setup +26.1 ps, hold +7.9 ps)
+and routed the top with 0 violations, ten clock nets on direct paths and
+every net annotated. Read flat on that route before any ECO stage (flow
+extraction, outside make): setup +8.5 ps at SS, where the top's own
+reading through the new views gives -7.9 ps; hold -12.4 ps at FF on a top
+scan path, the same path and figure as the top's own reading, which the
+ECO rounds repair; spread 111.0 ps at SS and 64.9 ps at FF, with the
+tiles' registers at 459.0 to 521.9 ps and the top's own at 410.9 to 509.4
+ps, for 5_skew to balance. The build was in its ECO stages at the end of
+this record.
 
 nlc_tile passed a whole `signoff run` at 58% utilization (SIGNOFF PASS, run
 tile_signoff_2), again with the same figures in the clean build of commit
@@ -166,7 +184,9 @@ The landing checks (`make test`) cover sign-off of the function at both
 levels (bench, mutants, coverage), the tile flow through placement with its
 own checks for unconstrained endpoints, unmatched constraints, illegal
 macros and unconnected supplies, `signoff run --early` at both levels, the
-floorplan and scan check with its failing case, and the mutant proofs.
+floorplan and scan check with its failing case, the fast view merge
+(flow/view_merge.py) on a cut of the tile's two fast-corner models with
+its failing case, and the mutant proofs.
 
 ## Release 1.0
 
@@ -211,7 +231,7 @@ and reset simulations.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: sign-off of the function at both levels, the tile flow through placement, the early constraint checks, the floorplan check and the mutant proofs |
+| `make test` | the landing checks: sign-off of the function at both levels, the tile flow through placement, the early constraint checks, the floorplan check, the fast view merge case and the mutant proofs |
 | `make vectors` | writes the bench's vectors from the reference model into tests/cases |
 | `make tile-place`, `make top-place` | the flow of one level up to placement |
 | `make tile-final`, `make top-final` | the flow of one level to GDS and its views (LEF, Liberty per corner, netlist, SPEF) |
