@@ -67,3 +67,4 @@ tile-signoff-7,nlc_tile,4,sign-off,23353,26.1,0.0,7.9,0,0,3036.7,58.0,top_closur
 top-cts-8,nlc_top,4,clock tree,,11.2,0.0,9.7,,,,,top_closure.rst
 top-route-9,nlc_top,4,detailed route,,-7.9,,-12.4,0,0,,,top_closure.rst
 top-eco-16,nlc_top,4,ECO,,-8.7,,2.1,,0,,,top_closure.rst
+top-eco-17,nlc_top,4,ECO,,3.0,,0.8,,0,,,top_closure.rst
