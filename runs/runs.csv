@@ -68,3 +68,6 @@ top-cts-8,nlc_top,4,clock tree,,11.2,0.0,9.7,,,,,top_closure.rst
 top-route-9,nlc_top,4,detailed route,,-7.9,,-12.4,0,0,,,top_closure.rst
 top-eco-16,nlc_top,4,ECO,,-8.7,,2.1,,0,,,top_closure.rst
 top-eco-17,nlc_top,4,ECO,,3.0,,0.8,,0,,,top_closure.rst
+top-slew-3,nlc_top,4,ECO,,1.6,,-0.7,,0,,,top_closure.rst
+top-skew-1,nlc_top,4,ECO,,14.6,,-0.7,,0,,,top_closure.rst
+top-hold-1,nlc_top,4,ECO,,14.6,,2.2,,0,,,top_closure.rst

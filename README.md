@@ -101,8 +101,17 @@ reading through the new views gives -7.9 ps; hold -12.4 ps at FF on a top
 scan path, the same path and figure as the top's own reading, which the
 ECO rounds repair; spread 111.0 ps at SS and 64.9 ps at FF, with the
 tiles' registers at 459.0 to 521.9 ps and the top's own at 410.9 to 509.4
-ps, for 5_skew to balance. The build was in its ECO stages at the end of
-this record.
+ps, for 5_skew to balance. Through its ECO stages (runs/top_closure.rst,
+section "Build of 0f8219e"), the top's own reading went to +3.0 ps setup
+and +0.8 ps hold after the second ECO round and +1.6 / -0.7 ps after the
+repeater stage's route; 5_skew took the flat spread at SS from 111.3 to
+93.4 ps and setup to +14.6 ps, and 5_hold, in its first build in make,
+took hold at FF from -0.7 to +2.2 ps with one flavour swap. Read flat on
+5_hold in the same way, every item passes: setup +14.6 ps at SS, hold
++0.9 ps at FF (func) and +1.9 ps (shift), spread 93.4 ps at SS and 64.8 ps
+at FF. The finish and the views followed; the top's sign-off run and the
+project's checks on sign-off's extraction had not ended at the end of this
+record.
 
 nlc_tile passed a whole `signoff run` at 58% utilization (SIGNOFF PASS, run
 tile_signoff_2), again with the same figures in the clean build of commit
