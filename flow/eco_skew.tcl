@@ -122,66 +122,51 @@ puts [format "ECO setup repair: setup %.1f -> %.1f ps at SS, hold %.1f ps at FF,
 
 source flow/eco_skew_flat.tcl
 
-# Port registers of smp_clk: the registers that an input port reaches, or
-# that reach an output port, through logic alone
-proc is_register {inst} {
-    set master [$inst getMaster]
-    return [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL" && ![$master isBlock]}]
+# Port registers of smp_clk, as sign-off's clock check takes them: the
+# registers at the end of a timed path from an input port and at the start
+# of one to an output port. The scan enable reaches every flop's SE pin and
+# the resets their synchronizers, and neither counts. An earlier search by
+# netlist, six cells deep, counted 373 where sign-off counts 627 and left
+# out the err_data registers (u_delay_buffer.error_e0), which sign-off
+# found 55.7 ps before the mean in the build of 0f8219e.
+set reset_ports [get_ports -quiet {smp_rst_n ring_rst_n}]
+set clock_pin_names [dict create]
+foreach end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [$end pin]
+    if {[lindex [split [get_full_name $pin] /] end] eq "SE"} continue
+    if {[get_property $end startpoint] in $reset_ports} continue
+    set clock [get_property $end endpoint_clock]
+    if {$clock eq "NULL" || $clock eq "" || [get_name $clock] ne $clock_port} continue
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [get_property $cell is_hierarchical]} continue
+    set clock_pin [sta::find_pin [get_full_name $cell]/CLK]
+    if {$clock_pin ne "NULL" && $clock_pin ne ""} {
+        dict set clock_pin_names [get_full_name $clock_pin] 1
+    }
+}
+foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $end startpoint]
+    set clock [get_property $end startpoint_clock]
+    if {$clock eq "NULL" || $clock eq "" || [get_name $clock] ne $clock_port} continue
+    set cell [get_cells -of_objects $start]
+    if {[get_property $cell is_macro] || [get_property $cell is_hierarchical]} continue
+    set clock_pin [sta::find_pin [get_full_name $cell]/CLK]
+    if {$clock_pin ne "NULL" && $clock_pin ne ""} {
+        dict set clock_pin_names [get_full_name $clock_pin] 1
+    }
+}
+set clock_pins [lmap name [dict keys $clock_pin_names] {sta::find_pin $name}]
+if {![llength $clock_pins]} {
+    error "ECO skew: no port register of $clock_port was found"
 }
 
-proc reach {net direction depth} {
-    set found {}
-    if {$net eq "NULL" || $depth == 0} {
-        return $found
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} continue
-        if {$direction eq "forward" && [$iterm isInputSignal]} {
-            if {[is_register $inst]} {
-                lappend found [$inst getName]
-            } else {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal]} {
-                        lappend found {*}[reach [$output getNet] forward [expr {$depth - 1}]]
-                    }
-                }
-            }
-        } elseif {$direction eq "backward" && [$iterm isOutputSignal]} {
-            if {[is_register $inst]} {
-                lappend found [$inst getName]
-            } else {
-                foreach input [$inst getITerms] {
-                    if {[$input isInputSignal]} {
-                        lappend found {*}[reach [$input getNet] backward [expr {$depth - 1}]]
-                    }
-                }
-            }
-        }
-    }
-    return $found
-}
-
-set port_registers [dict create]
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    set direction [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]
-    foreach name [reach [$bterm getNet] $direction 6] {
-        dict set port_registers $name 1
-    }
-}
-set clock_pins {}
-dict for {name flag} $port_registers {
-    set pin [sta::find_pin $name/CLK]
-    if {$pin eq "NULL" || $pin eq ""} continue
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] && [get_name [lindex $clocks 0]] eq $clock_port} {
-        lappend clock_pins $pin
-    }
-}
-
+# A register's arrival midway between its early and late arrival at SS, as
+# sign-off's port skew and the flat reading take it, so that the derates
+# widen no register's distance from the mean. The session holds both
+# corners, so the early arrival is read off the late one: every clock-path
+# cell and net is derated 0.95 early and 1.05 late.
 proc arrival {pin} {
-    return [get_property $pin arrival_max_rise]
+    return [expr {[get_property $pin arrival_max_rise] / 1.05}]
 }
 
 proc mean_arrival {pins} {
@@ -239,13 +224,57 @@ foreach pin $late {
     }
 }
 
+# Port registers earlier than the mean less eco_port_skew move later by
+# slower flavours of the clock stages whose every sink is a register of the
+# top earlier than the mean, so that no register of the group passes the
+# mean by more than the move. A swap that takes setup or hold below its floor
+# is taken back (flat_shift, flow/eco_skew_flat.tcl).
+set mean [mean_arrival $clock_pins]
+set low_bound [expr {$mean - $eco_port_skew}]
+set early_names {}
+foreach pin $clock_pins {
+    if {[arrival $pin] < $low_bound} {
+        lappend early_names [get_full_name $pin]
+    }
+}
+# A stage may also clock registers that are not port registers, such as
+# the err_data pipeline behind the same clock gate: any of the top's own
+# registers that lies before the port registers' mean may move with them.
+set below_mean {}
+foreach pin [all_registers -clock $clock_port -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match "g_tile*" $name]} continue
+    if {[arrival $pin] < $mean} {
+        lappend below_mean $name
+    }
+}
+puts [format "ECO skew early: %d port registers earlier than %.1f ps" [llength $early_names] $low_bound]
+set early_swaps 0
+foreach name $early_names {
+    if {[arrival [sta::find_pin $name]] >= $low_bound} continue
+    set stages [flat_private_stages $name $below_mean]
+    if {![llength $stages]} {
+        puts "ECO skew early: $name has no clock stage of its own among the early port registers"
+        continue
+    }
+    # flat_shift walks on the late arrival, which carries the 5% derate
+    set pin [sta::find_pin $name]
+    set target [expr {$low_bound * 1.05}]
+    incr early_swaps [flat_shift port [list $name] $stages $target]
+}
+incr swapped $early_swaps
+
 set mean [mean_arrival $clock_pins]
 set spread 0.0
+set spread_pin ""
 foreach pin $clock_pins {
-    set spread [expr {max($spread, abs([arrival $pin] - $mean))}]
+    if {abs([arrival $pin] - $mean) > $spread} {
+        set spread [expr {abs([arrival $pin] - $mean)}]
+        set spread_pin [get_full_name $pin]
+    }
 }
-puts [format "ECO skew repair: setup %.1f ps at SS, hold %.1f ps at FF, %d swaps, port registers within %.1f ps of their mean" \
-    [worst_slack -max] [worst_slack -min] $swapped $spread]
+puts [format "ECO skew repair: setup %.1f ps at SS, hold %.1f ps at FF, %d swaps, port registers within %.1f ps of their mean %.1f ps (%s)" \
+    [worst_slack -max] [worst_slack -min] $swapped $spread $mean $spread_pin]
 
 save_stage $eco_target
 write_report $eco_target {
