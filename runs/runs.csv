@@ -71,3 +71,4 @@ top-eco-17,nlc_top,4,ECO,,3.0,,0.8,,0,,,top_closure.rst
 top-slew-3,nlc_top,4,ECO,,1.6,,-0.7,,0,,,top_closure.rst
 top-skew-1,nlc_top,4,ECO,,14.6,,-0.7,,0,,,top_closure.rst
 top-hold-1,nlc_top,4,ECO,,14.6,,2.2,,0,,,top_closure.rst
+top-signoff-12,nlc_top,4,sign-off,,14.6,0.0,2.2,,0,3991.7,,top_closure.rst
