@@ -109,9 +109,31 @@ repeater stage's route; 5_skew took the flat spread at SS from 111.3 to
 took hold at FF from -0.7 to +2.2 ps with one flavour swap. Read flat on
 5_hold in the same way, every item passes: setup +14.6 ps at SS, hold
 +0.9 ps at FF (func) and +1.9 ps (shift), spread 93.4 ps at SS and 64.8 ps
-at FF. The finish and the views followed; the top's sign-off run and the
-project's checks on sign-off's extraction had not ended at the end of this
-record.
+at FF. `make signoff` on that build then gave:
+
+- nlc_tile: SIGNOFF PASS (tile_signoff_7), the same figures as
+  tile_signoff_5.
+- nlc_top: SIGNOFF FAIL (top_signoff_12) on port skew at SS alone, 55.7 ps
+  against 47.05 ps (23 of 627 port registers over, the err_data registers
+  u_delay_buffer.error_e0 early), and on its record, whose cell area and
+  wire length differ by more than 2% from the release build's and which a
+  `--record` run renews. Setup +14.6 ps at SS, hold +2.2 ps at FF,
+  clock-pin slew 49.6 ps, IR 2.268% (estimate), 177.9 mW (estimate), 0 DRC
+  violations.
+- Every project check passed on sign-off's netlists and extraction, flat
+  timing among them for the first time: setup +14.6 ps at SS, hold +0.9 ps
+  at FF (func) and +1.9 ps (shift), spread 93.4 ps at SS and 64.8 ps at FF
+  over all 15,328 smp_clk register and memory clock pins.
+
+5_skew had balanced only late port registers, of a set found by a
+netlist search six cells deep that left out the err_data registers.
+Commit b64faef takes the port registers from the timed paths to and from
+the ports, as sign-off does, and also moves early ones later; on that
+build's 5_slew database it took them to within 43.3 ps of their mean. The
+build was moved to b64faef, where make redid 5_skew and every stage after
+it, and an empty-folder build of b64faef was started beside it; neither
+had ended at the end of this record (runs/top_closure.rst, section "Build
+of 0f8219e").
 
 nlc_tile passed a whole `signoff run` at 58% utilization (SIGNOFF PASS, run
 tile_signoff_2), again with the same figures in the clean build of commit
