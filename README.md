@@ -57,9 +57,12 @@ they are estimates.
 
 ## Status
 
-The design is not signed off to the specification: the flat timing of the
-top across both levels misses (below). The `signoff` command signs off both
-levels.
+The design is not signed off to the specification. The release build
+(24c13f5) passes the `signoff` command at both levels and misses the flat
+timing of the top across both levels (below); the build of the current
+flow passes the flat timing and every other project check and fails the
+top's sign-off on port skew, which commit b64faef addresses and no build
+of it has yet shown.
 
 Three causes of the flat misses are now fixed in the flow, and no build
 with all three has yet reached sign-off:
