@@ -72,3 +72,6 @@ top-slew-3,nlc_top,4,ECO,,1.6,,-0.7,,0,,,top_closure.rst
 top-skew-1,nlc_top,4,ECO,,14.6,,-0.7,,0,,,top_closure.rst
 top-hold-1,nlc_top,4,ECO,,14.6,,2.2,,0,,,top_closure.rst
 top-signoff-12,nlc_top,4,sign-off,,14.6,0.0,2.2,,0,3991.7,,top_closure.rst
+top-signoff-13,nlc_top,4,sign-off,,14.6,0.0,2.2,,0,3991.7,,top_closure.rst
+tile-signoff-8,nlc_tile,4,sign-off,23353,26.1,0.0,7.9,0,0,3036.7,58.0,top_closure.rst
+top-signoff-14,nlc_top,4,sign-off,,14.6,0.0,2.2,,0,3991.7,,top_closure.rst
