@@ -12,47 +12,40 @@ level (nlc_top) with eight delay-buffer memories and the slice's own logic.
 ## Targets and results
 
 The requirement's targets are listed in the following table against the
-latest measurement. The tile's figures come from the build of commit
-3e487c6, which the clean build of commit 9f5b588 repeated (run
-tile_signoff_3). The top's come from the build of commit 24c13f5: a clone
-of 9f5b588 built from an empty folder, then moved to 24c13f5, where make
-redid the stages whose inputs had changed (5_slew and after). Of the
-later commits, 8c1a8a8 changes the placement of both levels, 7eb3a28 adds
-the top's stage 5_hold, e066f8a, cdb4290 and 7203ac1 give clock nets
-that the global router sent on detours a direct path in the route and ECO
-stages, 3b5b8f0 characterizes both levels' timing views over the input
-transitions that the level above may deliver, and 0f8219e renames the top
-clock buffers that bore their output nets' names, which had left 118 nets
-without parasitics in the flow's own timing. A build of 0f8219e from an
-empty folder has signed off the tile again (the same databases as before)
-and routed the top; it has not reached the top's sign-off (Status). A run
-name refers to a record in runs/ (table of runs in runs/runs.csv). Power and
-IR figures of the top rest on the memory model's typical Liberty power, so
-they are estimates.
+latest measurement: the build of commit b64faef, a clone of 0f8219e built
+from an empty folder and moved to b64faef, where make redid the top's
+5_skew and every stage after it (no earlier stage's inputs changed).
+Its tile databases equal those of every build since commit 8c1a8a8. The
+whole runs of that build are tile_signoff_8 and top_signoff_14 (the
+`--record` runs, SIGNOFF PASS) and top_signoff_13 (make's run, before the
+record was renewed, with the project's checks). Release 1.0 is an earlier
+build (section "Release 1.0"). A run name refers to a record in runs/
+(table of runs in runs/runs.csv). Power and IR figures of the top rest on
+the memory model's typical Liberty power, so they are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | smp_clk 941 ps, setup at SS, hold at FF | tile: setup +25.5 ps, hold +7.1 ps, signed off | tile_signoff_2 |
-| | | top: setup +16.5 ps at SS, hold +4.5 ps at FF, every corner and mode, with the tile's timing views, signed off | top_signoff_10 |
-| | | flat across both levels: setup +16.5 ps at SS, hold -12.4 ps at FF at tile 0's inputs (missed) | top_signoff_10, flat timing check |
+| Clock | smp_clk 941 ps, setup at SS, hold at FF | tile: setup +26.1 ps, hold +7.9 ps, signed off | tile_signoff_8 |
+| | | top: setup +14.6 ps at SS, hold +2.2 ps at FF (+8.1 ps at SS), every corner and mode, with the tile's timing views, signed off | top_signoff_14 |
+| | | flat across both levels: setup +14.6 ps at SS, hold +0.9 ps at FF (func) and +1.9 ps (shift), met; the release build of 24c13f5 missed it (hold -12.4 ps at FF) | top_signoff_13, flat timing check |
 | Throughput | at least 32 samples per cycle | 32 | bench run workload |
 | Sample latency | at most 13 cycles, port to port | 10 | bench run workload |
-| Tap update | all 32 outputs change on the same word | shown for six tap writes, on RTL and on the final netlists | bench run tap_update; gatesim of top_signoff_10 |
-| Tile size | about 29,000 cells, depth 2 to 4 | 22,120 at synthesis, 23,353 routed, at the maximum depth of 4; the plan is corrected to these figures | tile_synth_first, tile_signoff_2 |
-| Top size | about 12,000 cells of its own | 15,688 at synthesis; 214,050 cells over all levels, against the estimate of about 244,000 | top_signoff_10 (Vt mix check) |
-| Outline | rectangle 1.25:1, fixed at RTL freeze | 311.202 x 248.940 um (1.2501), frozen, 77,471 um2 | top_signoff_10 |
-| Tile utilization | 58% | 57.93% routed, taps included, in a 85.050 x 65.880 um die | tile_signoff_2 |
-| Channels | at most 12 um, repeaters and per-tile registers only | 9 channels of 2.184 to 11.958 um; 0 of 4,416 channel cells are other logic; 1,532 of 1,599 per-tile copies reached from their tile pins, each within 8.4 um of its tile (47 clock gates and 20 registers behind a wider fanout not reached) | top_signoff_10 (floorplan check) |
-| Keep-out | 22 x 22 um at 40% / 30%, M1 to M5 | placed, blocked, 19.0 um from the nearest tile | top_signoff_10 (floorplan check) |
-| Skew | at most 100 ps over every smp_clk register and memory, flat | 202.5 ps at SS and 180.1 ps at FF (missed; tile 0 late by about 170 ps); in a second build of the same flow from an empty folder 87.6 / 74.5 ps (met), where sign-off misses hold by 0.069 ps (top_signoff_11); memories 49.2 to 69.2 ps ahead of the registers' mean; tile alone 15.0 ps port skew; on the route of commit 0f8219e, before any ECO stage or 5_skew, 111.0 ps at SS and 64.9 ps at FF, the tiles' means within 24.3 ps of one another and the top's own registers at 410.9 to 509.4 ps (flow extraction, outside make; build not yet through sign-off; the earlier route readings of 7203ac1 were taken with 118 clock nets unannotated) | top_signoff_10 (flat timing), tile_signoff_2, runs/top_closure.rst ("Clock detours at global route", "Clock buffers named as their nets") |
-| Port skew | within 5% of the period of the mean | 41.5 ps at SS, 36.9 ps at FF, against 47.05 ps | top_signoff_10 |
-| Slew | 0.32 ns | tile 0.211 ns; top 0.291 ns | tile_signoff_2, top_signoff_10 |
-| IR drop | 3% per rail, 0.3% tile, 2.7% top (estimates) | tile 0.228% / 0.210%; top 2.269% / 2.108%; sum 2.497% / 2.319% | tile_signoff_2, top_signoff_10 (IR split check) |
-| Power | on the sustained workload (estimate) | tile 12.81 mW; top 178.2 mW with eight tiles and eight memories | tile_signoff_2, top_signoff_10 |
-| Vt mix | SLVT at most 28% of cells | 0.35% of 214,050 cells over all levels | top_signoff_10 (Vt mix check) |
-| Port budgets | 425 / 375 / 515 ps, ring 2.0 ns | timing and sdc checks of both whole runs | tile_signoff_2, top_signoff_10 |
-| Hold signal | worst slack for each tile reported | setup at least 73.2 ps at SS, hold at least 67.7 ps at FF, every tile | top_signoff_10 (hold-signal report) |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 27 of 30, 20 of 20, and survivors 3, 15 and 29 proved equivalent | top_signoff_10, make formal |
+| Tap update | all 32 outputs change on the same word | shown for six tap writes, on RTL and on the final netlists | bench run tap_update; gatesim of top_signoff_14 |
+| Tile size | about 29,000 cells, depth 2 to 4 | 22,120 at synthesis, 23,353 routed, at the maximum depth of 4; the plan is corrected to these figures | tile_synth_first, tile_signoff_8 |
+| Top size | about 12,000 cells of its own | 15,688 at synthesis; 212,835 cells over all levels, against the estimate of about 244,000 | top_signoff_13 (Vt mix check) |
+| Outline | rectangle 1.25:1, fixed at RTL freeze | 311.202 x 248.940 um (1.2501), frozen, 77,471 um2 | top_signoff_14 |
+| Tile utilization | 58% | 57.95% routed, taps included, in a 85.050 x 65.880 um die | tile_signoff_8 (floorplan check) |
+| Channels | at most 12 um, repeaters and per-tile registers only | 9 channels of 2.184 to 11.958 um; 0 of 3,907 channel cells are other logic; 1,532 of 1,600 per-tile copies reached from their tile pins, within 12 um of their tile (68 behind a wider fanout not reached) | top_signoff_13 (floorplan check) |
+| Keep-out | 22 x 22 um at 40% / 30%, M1 to M5 | placed, blocked, 19.0 um from the nearest tile | top_signoff_13 (floorplan check) |
+| Skew | at most 100 ps over every smp_clk register and memory, flat | 93.4 ps at SS and 64.8 ps at FF over 15,328 clock pins (met); memories 32.0 to 35.8 ps ahead of the registers' mean at SS (32.8 to 36.7 at FF); the release build of 24c13f5 missed it (202.5 / 180.1 ps, tile 0 late by about 170 ps) | top_signoff_13 (flat timing), runs/top_closure.rst ("Build of 0f8219e") |
+| Port skew | within 5% of the period of the mean | 44.7 ps at SS, 32.7 ps at TT, 32.1 ps at FF, against 47.05 ps | top_signoff_14 |
+| Slew | 0.32 ns | tile 0.213 ns; top 0.290 ns; clock pins 49.6 ps at TT (60 ps) | tile_signoff_8, top_signoff_14 |
+| IR drop | 3% per rail, 0.3% tile, 2.7% top (estimates) | tile 0.223% / 0.186%; top 2.268% / 2.146%; sum 2.492% / 2.333% | tile_signoff_8, top_signoff_13 (IR split check) |
+| Power | on the sustained workload (estimate) | tile 12.83 mW; top 177.9 mW with eight tiles and eight memories | tile_signoff_8, top_signoff_14 |
+| Vt mix | SLVT at most 28% of cells | 0.32% of 212,835 cells over all levels | top_signoff_13 (Vt mix check) |
+| Port budgets | 425 / 375 / 515 ps, ring 2.0 ns | timing and sdc checks of both whole runs | tile_signoff_8, top_signoff_14 |
+| Hold signal | worst slack for each tile reported | setup at least 97.4 ps at SS, hold at least 67.2 ps at FF, every tile | top_signoff_13 (hold-signal report) |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 27 of 30, 20 of 20, and survivors 3, 15 and 29 proved equivalent | top_signoff_14, make formal |
 | Write spacing | outcome stated below the least spacing | refused at 4 to 6 ring cycles, taken from 7, at every phase | bench run write_spacing |
 
 ## Status
