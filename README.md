@@ -50,12 +50,15 @@ the memory model's typical Liberty power, so they are estimates.
 
 ## Status
 
-The design is not signed off to the specification. The release build
-(24c13f5) passes the `signoff` command at both levels and misses the flat
-timing of the top across both levels (below); the build of the current
-flow passes the flat timing and every other project check and fails the
-top's sign-off on port skew, which commit b64faef addresses and no build
-of it has yet shown.
+The build of commit b64faef meets every target of the specification: the
+`signoff` command signs off both levels (tile_signoff_8 and
+top_signoff_14, SIGNOFF PASS) and every project check passes on its
+netlists and layouts, flat timing among them (top_signoff_13). It is not
+yet the release: that build was moved between commits rather than built
+from an empty folder on one, and `make signoff` on the commit that holds
+its record had not ended at the end of this record (below). Release 1.0
+(24c13f5) misses the flat timing. flat_timing stays in signoff/pending
+until `make signoff` passes on one build.
 
 Three causes of the flat misses are now fixed in the flow, and no build
 with all three has yet reached sign-off:
@@ -124,12 +127,18 @@ at FF. `make signoff` on that build then gave:
 5_skew had balanced only late port registers, of a set found by a
 netlist search six cells deep that left out the err_data registers.
 Commit b64faef takes the port registers from the timed paths to and from
-the ports, as sign-off does, and also moves early ones later; on that
-build's 5_slew database it took them to within 43.3 ps of their mean. The
-build was moved to b64faef, where make redid 5_skew and every stage after
-it, and an empty-folder build of b64faef was started beside it; neither
-had ended at the end of this record (runs/top_closure.rst, section "Build
-of 0f8219e").
+the ports, as sign-off does, and also moves early ones later. The build
+was moved to b64faef, where make redid 5_skew and every stage after it:
+make's whole run of the top (top_signoff_13) then failed on its record
+alone, port skew 44.7 ps at SS against 47.05 ps, and every project check
+passed again with the same flat figures. The `--record` runs on that
+build read SIGNOFF PASS at both levels (tile_signoff_8, top_signoff_14),
+and runs/signoff.csv holds their figures (commit b2729ea). `make signoff`
+on b2729ea in the same clone, and an empty-folder build of b64faef
+started beside it, had not ended at the end of this record
+(runs/top_closure.rst, section "Build of 0f8219e"). The top's floorplan,
+placement and clock tree of the two empty-folder builds are the same
+files.
 
 nlc_tile passed a whole `signoff run` at 58% utilization (SIGNOFF PASS, run
 tile_signoff_2), again with the same figures in the clean build of commit
