@@ -94,20 +94,20 @@ other. smp_rst_n must be held low for at least 16 smp_clk cycles and at least
 12 ns, and ring_rst_n for at least four ring_clk cycles. Either can be
 asserted alone.
 
-The clock arrivals of the routed top (run top_signoff_10, slow corner) are
-listed in the following table. The mean arrival at the port registers is the
-reference of every port budget in section 4.
+The clock arrivals of the routed top (run top_signoff_14, build of commit
+b64faef) are listed in the following table. The mean arrival at the port
+registers is the reference of every port budget in section 4.
 
 ==========================================  ======================================
 Figure                                      Value
 ==========================================  ======================================
-smp_clk mean arrival at port registers      479.4 ps at SS, 294.5 ps at FF
-smp_clk port register skew                  41.5 ps at SS, 36.9 ps at FF (47.05 ps)
-ring_clk mean arrival at port registers     105.3 ps at SS
-clock-pin slew                              49.8 ps at TT (60 ps)
-skew over every smp_clk register and        202.5 ps at SS, 180.1 ps at FF, flat;
-memory of both levels                       over the 100 ps target (open)
-memories ahead of the registers' mean       49.2 to 69.2 ps at SS
+smp_clk mean arrival at port registers      474.5 ps at SS, 357.5 ps at TT, 290.1 ps at FF
+smp_clk port register skew                  44.7 ps at SS, 32.7 ps at TT, 32.1 ps at FF (47.05 ps)
+ring_clk mean arrival at port registers     106.6 ps at SS
+clock-pin slew                              49.6 ps at TT (60 ps)
+skew over every smp_clk register and        93.4 ps at SS, 64.8 ps at FF, flat, over
+memory of both levels                       15,328 clock pins (100 ps)
+memories ahead of the registers' mean       32.0 to 35.8 ps at SS
 ==========================================  ======================================
 
 4 Port timing
@@ -133,15 +133,12 @@ Every port path meets its budget at SS, TT and FF in both modes in run
 top_signoff_10. The least margins are +59.6 ps at SS on an output
 (scan_out[28]) and +29.2 ps at FF of output hold (out_data[198]).
 
-The skew target is missed at the top, flat (section 3): tile 0's registers
-are clocked about 170 ps after the other tiles', since the routed clock net
-into tile 0 takes a detour of about 240 um. Flat timing across both levels
-reads hold -12.4 ps at FF in func mode at tile 0's input registers
-(g_tile[0].u_tile/x_q[14]_reg/D) and -10.3 ps in shift mode. The block's
-timing views time each tile by its own view and do not show this. The flow
-now gives such clock nets a direct path in the route stage; a build with
-that change has not yet reached sign-off, and the figures of this note stay
-those of run top_signoff_10 until it does.
+Read flat across both levels with sign-off's netlists and extraction (the
+project's flat timing check on the build of b64faef), setup is +14.6 ps at
+SS and hold +0.9 ps at FF in func mode and +1.9 ps in shift mode. The least
+flat hold margin lies on a path from tile 1's output to its G1 register.
+The port margins above are those of run top_signoff_10 (release 1.0) and
+were not read again on this build.
 
 5 Floorplan and power
 =====================
@@ -159,9 +156,9 @@ memory has only an abstract view.
 =================  =====================================  ==============================
 Level              Outline                                Power, workload, TT
 =================  =====================================  ==============================
-nlc_tile           85.050 x 65.880 um (5,603.1 um2)       12.81 mW (tile_signoff_2)
-nlc_top            311.202 x 248.940 um (77,470.6 um2)    178.2 mW with eight tiles and
-                                                          eight memories (top_signoff_10)
+nlc_tile           85.050 x 65.880 um (5,603.1 um2)       12.83 mW (tile_signoff_8)
+nlc_top            311.202 x 248.940 um (77,470.6 um2)    177.9 mW with eight tiles and
+                                                          eight memories (top_signoff_14)
 =================  =====================================  ==============================
 
 The keep-out occupies x 113.481 to 135.481 um and y 63.682 to 85.682 um of
@@ -172,6 +169,7 @@ VSS arrays offset by 25 um and aligned so that a bump of each rail lies over
 each of the two memory groups. The static IR drop of the top level was
 analysed with that bump map, and its limit is 2.7% of the supply, on top of
 0.3% inside each tile, so that the two add to at most 3% per rail. The
-drops read 2.269% (VDD) and 2.108% (VSS) at the top (top_signoff_10) and
-0.228% and 0.210% in the tile (tile_signoff_2), 2.497% and 2.319% together.
+drops read 2.268% (VDD) and 2.146% (VSS) at the top (top_signoff_14) and
+0.223% and 0.186% in the tile (tile_signoff_8), 2.492% and 2.333% together
+(IR split check of top_signoff_13).
 They are estimates, since each memory counts at its model's typical power.
