@@ -159,6 +159,20 @@ M6 along each load's row, with a macro's pin reached on its own layer from
 its nearest edge (a tile's on M5, so that the M6 run lies along the tile's
 edge). The stage stops if a clock net is still on a detour.
 
+5_skew then holds the port registers within 30 ps of their mean, against
+the 5% of the period (47.05 ps) that the requirement allows. The port
+registers are those at the end of a timed path from an input port and at
+the start of one to an output port, the scan enable and the resets left
+out, and each arrival is taken midway between its early and late arrival
+at SS. A late port register moves earlier by a faster flavour of the delay
+stages that clock it alone, and an early one later by a slower flavour of
+the clock stages whose every sink is one of the top's registers earlier
+than the mean. On the build of b64faef the err_data registers, which sit
+behind the clock gates of the error path, were the earliest; the stage
+took the port registers to within 43.3 ps of their mean (44.7 ps in
+sign-off's reading), where those registers' stages were all of the slowest
+flavour.
+
 The routes of the ECO stages take back some of the hold that they repair.
 The last stage before the finish (5_hold) therefore reads the repeater
 stage's extraction and, while the worst hold slack at FF is under 2 ps,
