@@ -75,3 +75,5 @@ top-signoff-12,nlc_top,4,sign-off,,14.6,0.0,2.2,,0,3991.7,,top_closure.rst
 top-signoff-13,nlc_top,4,sign-off,,14.6,0.0,2.2,,0,3991.7,,top_closure.rst
 tile-signoff-8,nlc_tile,4,sign-off,23353,26.1,0.0,7.9,0,0,3036.7,58.0,top_closure.rst
 top-signoff-14,nlc_top,4,sign-off,,14.6,0.0,2.2,,0,3991.7,,top_closure.rst
+tile-signoff-9,nlc_tile,4,sign-off,23353,26.1,0.0,7.9,0,0,3036.7,58.0,top_closure.rst
+top-signoff-15,nlc_top,4,sign-off,,14.6,0.0,2.2,,0,3991.7,,top_closure.rst

@@ -53,12 +53,15 @@ the memory model's typical Liberty power, so they are estimates.
 The build of commit b64faef meets every target of the specification: the
 `signoff` command signs off both levels (tile_signoff_8 and
 top_signoff_14, SIGNOFF PASS) and every project check passes on its
-netlists and layouts, flat timing among them (top_signoff_13). It is not
-yet the release: that build was moved between commits rather than built
-from an empty folder on one, and `make signoff` on the commit that holds
-its record had not ended at the end of this record (below). Release 1.0
-(24c13f5) misses the flat timing. flat_timing stays in signoff/pending
-until `make signoff` passes on one build.
+netlists and layouts, flat timing among them (top_signoff_13). `make signoff` on commit
+b2729ea, which adds that record, passed in the same clone: SIGNOFF PASS
+for both levels (tile_signoff_9, top_signoff_15) and every project check,
+and signoff/pending is now empty. It is not yet the release: the build was
+made from an empty folder at commit 0f8219e and moved to b64faef, where
+make redid the top's 5_skew and every stage after it, rather than built
+from an empty folder on one commit; an empty-folder build of b64faef had
+reached the top's route (below). Release 1.0 (24c13f5) misses the flat
+timing.
 
 Three causes of the flat misses are now fixed in the flow, and no build
 with all three has yet reached sign-off:
@@ -134,8 +137,10 @@ alone, port skew 44.7 ps at SS against 47.05 ps, and every project check
 passed again with the same flat figures. The `--record` runs on that
 build read SIGNOFF PASS at both levels (tile_signoff_8, top_signoff_14),
 and runs/signoff.csv holds their figures (commit b2729ea). `make signoff`
-on b2729ea in the same clone, and an empty-folder build of b64faef
-started beside it, had not ended at the end of this record
+on b2729ea in the same clone then passed at both levels with every
+project check (tile_signoff_9, top_signoff_15). An empty-folder build of
+b64faef, started beside it, was stopped in the top's route by the
+kernel's out-of-memory killer while both sign-off runs ran
 (runs/top_closure.rst, section "Build of 0f8219e"). The top's floorplan,
 placement and clock tree of the two empty-folder builds are the same
 files.
@@ -163,8 +168,8 @@ scan shift of both levels (4 and 37 chains), the four-state reset (0 of 47
 control outputs unknown), the hold-signal report (setup at least 73.2 ps at
 SS, hold at least 67.7 ps at FF), the Vt mix (0.35% SLVT), the IR split
 (2.497% VDD, 2.319% VSS over both levels), the abstracts' pin access and the
-floorplan checks of both levels. Flat timing misses, and stands in
-signoff/pending (flat_timing):
+floorplan checks of both levels. Flat timing misses there, and stood in
+signoff/pending (flat_timing) until the build of b64faef met it:
 
 - skew over every smp_clk register and memory clock pin: 202.5 ps at SS and
   180.1 ps at FF, against 100 ps;
@@ -231,10 +236,12 @@ commit 8ed6586, which changes records only (runs/release_1_0.rst).
 
 - Signed off by the `signoff` command: nlc_tile (`signoff run --release`
   SIGNOFF PASS, whole run tile_signoff_3) and nlc_top (`signoff run
-  --release` SIGNOFF PASS, whole run top_signoff_10 recorded in
-  runs/signoff.csv).
+  --release` SIGNOFF PASS, whole run top_signoff_10, whose record
+  runs/signoff.csv held until commit b2729ea renewed it with the b64faef
+  build's).
 - Hand-off views: `make handoff` on that build (24 files).
-- Open: flat_timing in signoff/pending. Flat skew over every smp_clk
+- Open in that build: flat timing (the flat_timing row of signoff/pending
+  until the build of b64faef met it; Status). Flat skew over every smp_clk
   register and memory clock pin is 202.5 ps at SS and 180.1 ps at FF
   against 100 ps, and flat hold is -12.4 ps at FF in func mode and -10.3 ps
   in shift mode at tile 0's input registers. The design is therefore not
