@@ -33,10 +33,10 @@ DR-3   high      After a hold of H cycles the next DELAY - 10 - H updates     Th
                  paired each error with the samples of a word H cycles        resumes only with words loaded after the hold
                  earlier.                                                     (interface, 6.4).
 DR-4   high      Six memories in one row at 3 mW each drew about 6.6 W/mm2    Two memory groups, each under a bump of each rail, and the bump   signoff ir at both levels with the bump
-                 and the top's drop read 2.8% to 4.5% between bumps.          map stated. After the first full pass the 3% per rail is split    map (tile_signoff_2, top_signoff_10: 0.228%
-                                                                              0.3% tile and 2.7% top, since the tile's own drop is 0.23% (VDD)  and 2.269% VDD); IR split check, 2.497%
-                                                                              and 0.21% (VSS). Each memory counts at its Liberty power on the   VDD and 2.319% VSS (make check-ir-split on
-                                                                              workload, about 5.85 mW, which is above the 3 mW that the         those runs)
+                 and the top's drop read 2.8% to 4.5% between bumps.          map stated. After the first full pass the 3% per rail is split    map (tile_signoff_10, top_signoff_16:
+                                                                              0.3% tile and 2.7% top, since the tile's own drop is 0.23% (VDD)  0.223% and 2.268% VDD); IR split check,
+                                                                              and 0.21% (VSS). Each memory counts at its Liberty power on the   2.492% VDD and 2.333% VSS (make
+                                                                              workload, about 5.85 mW, which is above the 3 mW that the         check-ir-split on those runs)
                                                                               requirement counts. power.macro_mw is no longer set, because
                                                                               sign-off would add it to that figure. SRAM-based power and IR
                                                                               figures are estimates.
@@ -96,19 +96,19 @@ findings, each fixed in the plan, are listed in the following table.
 =====  ========  ===========================================================  ================================================================  ==========================================
 ID     Severity  Failing case                                                 Fix                                                               Test or run
 =====  ========  ===========================================================  ================================================================  ==========================================
-CR-1   medium    Blocking the channels during global placement also pushes    The per-tile registers F1, G1, D1 and B1 and their clock gates    floorplan check on top_signoff_10's final
+CR-1   medium    Blocking the channels during global placement also pushes    The per-tile registers F1, G1, D1 and B1 and their clock gates    floorplan check on top_signoff_16's final
                  the per-tile registers out of them. Tile 6's D1 and B1       are placed beside their tile's pins and fixed first, and P0, P9   DEF (make top-check): 1,532 per-tile
-                 registers would stand about 67 um from its south-edge pins,  and E0 in the edge strips. Only then is the rest of the top's     copies, each within 8.4 um of its tile;
+                 registers would stand about 67 um from its south-edge pins,  and E0 in the edge strips. Only then is the rest of the top's     copies, each within 8.7 um of its tile;
                  on the far side of a tile, which breaks the outside budget   logic held to the top region, selected by instance.               tile port budgets in the top's timing
-                 of 350 ps. The check of the channels' contents would still                                                                     (top_signoff_10, slack passed)
+                 of 350 ps. The check of the channels' contents would still                                                                     (top_signoff_16, slack passed)
                  pass.
 CR-2   low       At the routed cell area of 3,055.5 um2, the lower edge of a  The tile's die goal is 5,640 um2, and the band is 58.0% within    floorplan check band (make
-                 57.5% to 58.5% utilization band needs a die of 5,636 um2,    half a point.                                                     tile-check-final): 57.93% on
-                 which a die goal of 5,620 um2 does not admit.                                                                                  tile_signoff_2, whose die of 5,603.1 um2
+                 57.5% to 58.5% utilization band needs a die of 5,636 um2,    half a point.                                                     tile-check-final): 57.95% on
+                 which a die goal of 5,620 um2 does not admit.                                                                                  tile_signoff_10, whose die of 5,603.1 um2
                                                                                                                                                 met the goal die_area_um2
 CR-3   low       Counting every smp_clk clock pin takes in the tiles' own     The skew figure counts the clock pins of registers and memories   skew figure of the flat timing check (make
-                 clock pins (263 to 280 ps) and the pins of the clock gates,  only, flat across both levels.                                    check-flat-timing) on top_signoff_10: 202.5
-                 and gives a spread of 223 ps that measures nothing.                                                                            ps at SS, a miss listed in signoff/pending
+                 clock pins (263 to 280 ps) and the pins of the clock gates,  only, flat across both levels.                                    check-flat-timing) on top_signoff_16: 93.4
+                 and gives a spread of 223 ps that measures nothing.                                                                            ps at SS and 64.8 ps at FF, met
 =====  ========  ===========================================================  ================================================================  ==========================================
 
 None of the changes eases a requirement. The memories at their Liberty power

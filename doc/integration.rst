@@ -60,6 +60,21 @@ of in_data are the last three samples of the preceding slice in the same word
 freezes the slice two cycles after it is sampled, and the words presented
 while edges are held are lost (interface datasheet, section 5.3).
 
+in_hold reaches each tile through its port register P0 and the tile's H1
+register, which drives the tile's clock gates and register enables. The
+worst hold-signal slacks on the layout of release 1.0 (the hold-signal
+report of the project's checks on the netlists and extraction of
+top_signoff_16, func mode, setup at SS and hold at FF) are listed in the following table, least over the eight
+tiles.
+
+========================================  ====================  ====================
+Path                                      Setup, SS             Hold, FF
+========================================  ====================  ====================
+P0 to the tile's H1                       +97.4 ps (tile 7)     +195.0 ps (tile 0)
+H1 to the tile's clock gates              +416.9 ps (tile 6)    +179.9 ps (tile 6)
+H1 to the tile's register enables         +597.0 ps             +67.2 ps
+========================================  ====================  ====================
+
 2.2 Downstream
 --------------
 
@@ -86,6 +101,12 @@ its high byte, and reads the low byte before the high byte. It checks the
 status byte of every access (interface datasheet, section 7.3). After a reset
 of a slice's ring side it retries reads until the status says data valid.
 
+A tap write takes effect on all 32 outputs on the same sample. The bench
+case tap_update shows it for six tap writes on RTL, and the same case
+passes on each level's final netlist from four initial states, in the
+gate-level simulation of that level's run (tile_signoff_10,
+top_signoff_16).
+
 3 Clocks and resets
 ===================
 
@@ -94,8 +115,8 @@ other. smp_rst_n must be held low for at least 16 smp_clk cycles and at least
 12 ns, and ring_rst_n for at least four ring_clk cycles. Either can be
 asserted alone.
 
-The clock arrivals of the routed top (run top_signoff_14, build of commit
-b64faef) are listed in the following table. The mean arrival at the port
+The clock arrivals of the routed top (run top_signoff_16, the build of
+release 1.0) are listed in the following table. The mean arrival at the port
 registers is the reference of every port budget in section 4.
 
 ==========================================  ======================================
@@ -130,15 +151,23 @@ ring_out_data, ring_out_frame          2.0 ns output  south
 In shift mode every scan port is budgeted at 40% of the 10 ns period.
 
 Every port path meets its budget at SS, TT and FF in both modes in run
-top_signoff_10. The least margins are +59.6 ps at SS on an output
-(scan_out[28]) and +29.2 ps at FF of output hold (out_data[198]).
+top_signoff_16. The least margins in func mode are listed in the
+following table, read from that run's timing reports. In shift mode the
+hold margins are the same, and every setup margin is above 5.1 ns.
+
+================  ===========  ===========  ===========  ==========================================
+Path              SS           TT           FF           Least at
+================  ===========  ===========  ===========  ==========================================
+input setup       +48.6 ps     +162.9 ps    +225.6 ps    err_data[59] at SS
+input hold        +20.8 ps     +10.6 ps     +6.9 ps      scan_in[34] to u_delay_buffer.read_bank_reg
+output setup      +34.2 ps     +155.4 ps    +237.8 ps    scan_out[28]
+output hold       +67.1 ps     +44.3 ps     +32.5 ps     out_data[179]
+================  ===========  ===========  ===========  ==========================================
 
 Read flat across both levels with sign-off's netlists and extraction (the
-project's flat timing check on the build of b64faef), setup is +14.6 ps at
+project's flat timing check on the build of release 1.0), setup is +14.6 ps at
 SS and hold +0.9 ps at FF in func mode and +1.9 ps in shift mode. The least
 flat hold margin lies on a path from tile 1's output to its G1 register.
-The port margins above are those of run top_signoff_10 (release 1.0) and
-were not read again on this build.
 
 5 Floorplan and power
 =====================
@@ -156,9 +185,9 @@ memory has only an abstract view.
 =================  =====================================  ==============================
 Level              Outline                                Power, workload, TT
 =================  =====================================  ==============================
-nlc_tile           85.050 x 65.880 um (5,603.1 um2)       12.83 mW (tile_signoff_8)
+nlc_tile           85.050 x 65.880 um (5,603.1 um2)       12.83 mW (tile_signoff_10)
 nlc_top            311.202 x 248.940 um (77,470.6 um2)    177.9 mW with eight tiles and
-                                                          eight memories (top_signoff_14)
+                                                          eight memories (top_signoff_16)
 =================  =====================================  ==============================
 
 The keep-out occupies x 113.481 to 135.481 um and y 63.682 to 85.682 um of
@@ -169,7 +198,7 @@ VSS arrays offset by 25 um and aligned so that a bump of each rail lies over
 each of the two memory groups. The static IR drop of the top level was
 analysed with that bump map, and its limit is 2.7% of the supply, on top of
 0.3% inside each tile, so that the two add to at most 3% per rail. The
-drops read 2.268% (VDD) and 2.146% (VSS) at the top (top_signoff_14) and
-0.223% and 0.186% in the tile (tile_signoff_8), 2.492% and 2.333% together
-(IR split check of top_signoff_13).
+drops read 2.268% (VDD) and 2.146% (VSS) at the top (top_signoff_16) and
+0.223% and 0.186% in the tile (tile_signoff_10), 2.492% and 2.333% together
+(IR split check of top_signoff_16).
 They are estimates, since each memory counts at its model's typical power.

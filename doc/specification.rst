@@ -77,10 +77,10 @@ interface datasheet gives the resulting ports. Throughput stays 32 samples
 per cycle.
 
 The planned size is corrected to the measured one. The routed tile holds
-23,353 cells (tile_signoff_2), and all levels hold 214,050 cells with the
-top's repeaters and hold buffers (top_signoff_10), against the estimate of
-about 244,000, which the design cannot reach with the depth at its maximum.
-No logic is added to reach a count.
+23,353 cells (tile_signoff_10), and all levels hold 212,835 cells with the
+top's repeaters and hold buffers (top_signoff_16, release 1.0), against
+the estimate of about 244,000, which the design cannot reach with the
+depth at its maximum. No logic is added to reach a count.
 
 3 Arithmetic budget
 ===================
@@ -167,8 +167,9 @@ out, and each arrival is taken midway between its early and late arrival
 at SS. A late port register moves earlier by a faster flavour of the delay
 stages that clock it alone, and an early one later by a slower flavour of
 the clock stages whose every sink is one of the top's registers earlier
-than the mean. On the build of b64faef the err_data registers, which sit
-behind the clock gates of the error path, were the earliest; the stage
+than the mean. On the builds of b64faef and of release 1.0 the err_data
+registers, which sit behind the clock gates of the error path, were the
+earliest; the stage
 took the port registers to within 43.3 ps of their mean (44.7 ps in
 sign-off's reading), where those registers' stages were all of the slowest
 flavour.

@@ -5,8 +5,223 @@
 Release 1.0
 ===========
 
+Release 1.0 is the build of commit 10463f6, made from a clean clone into an
+empty folder. Every stage of both levels ran from RTL in that one build,
+and no stage was carried over from another build. The commits after
+10463f6 change records and documents only: no file that a stage, a
+sign-off run or a project check reads changes after it. runs/signoff.csv
+is the exception, and it is read only by sign-off's record check; its
+figures are unchanged.
+
+An earlier build of commit 24c13f5 was first called release 1.0. It did
+not meet the rule of a build from an empty folder, and it missed the flat
+timing. Its record stands below, in section "Earlier release build of
+24c13f5".
+
 Checkout
 --------
+
+``git clone`` of commit 10463f6 into /var/cache, with no build folder, on
+the machine's installed tools: signoff 1.6d, Yosys 0.69, OpenROAD 26Q2,
+Verilator 5.046, Icarus Verilog 13.0, KLayout 0.30.12, and SBY with Z3
+4.13.3. Every stage runs at a fixed thread count: 4 for every tile stage
+and for the top's stages before the route, and 12 for the top's route and
+for the stages that route again (5_eco, 5_eco2, 5_slew). The clone had no
+copy of the locked limits beside it, as on CI, so its lock check had
+nothing to compare (N/A). ``signoff lock`` in the working checkout read
+``LOCK PASS`` (0 of 2 locked files missing or changed).
+
+Commands
+--------
+
+Times are UTC, 2026-12-27 to 2026-12-28:
+
+====================================================================  =============  ==============================================
+Command                                                               Time           Result
+====================================================================  =============  ==============================================
+``git clone`` of commit 10463f6, no build folder                      21:14          .
+``make -j2 signoff``: tile synthesis to views                         21:14 - 21:30  routed, 0 violations
+``make -j2 signoff``: ``signoff run signoff/nlc_tile.toml``           21:30 - 21:33  SIGNOFF PASS (tile_signoff_10)
+``signoff run signoff/nlc_tile.toml -j 4 --release``                  21:51 - 21:58  SIGNOFF PASS (tile_release_1)
+``make -j2 signoff``: top synthesis                                   21:14          15,688 cells of its own
+``make -j2 signoff``: top floorplan, placement, clock tree            21:30 - 21:37  3,092 hold buffers
+``make -j2 signoff``: top route (5_route, 5_names)                    21:37 - 22:24  0 violations; setup -7.9 ps, hold -12.4 ps
+``make -j2 signoff``: first ECO round (5_eco)                         22:24 - 22:55  0 violations; 238 cells changed
+``make -j2 signoff``: second ECO round, swaps (5_eco2, 5_vt)          22:55 - 23:25  0 violations; setup +3.0 ps, hold +0.8 ps
+``make -j2 signoff``: repeaters (5_slew)                              23:25 - 23:55  0 violations; 5 repeaters, 0 pins over
+``make -j2 signoff``: clock balance (5_skew), hold repair (5_hold)    23:55 - 23:59  flat 93.4 ps; ports 43.3 ps; hold +2.2 ps
+``make -j2 signoff``: finish, GDS, views                              23:59 - 00:03  .
+``make -j2 signoff``: ``signoff run signoff/nlc_top.toml``            00:03 - 00:12  SIGNOFF PASS (top_signoff_16)
+``make -j2 signoff``: project checks                                  00:12 - 00:19  every check passes
+``signoff run signoff/nlc_top.toml -j 6 --release``                   00:15 - 00:32  SIGNOFF PASS (top_release_1)
+``make handoff``                                                      00:24 - 00:25  24 files in build/handoff
+``make top-picture``                                                  00:26          runs/top_final.png
+====================================================================  =============  ==============================================
+
+``make -j2 signoff`` ended without an error line: the target prints ``make
+signoff: a step above failed`` and make an error line when any step
+fails, and its log has neither. Its exit status was not captured.
+``make handoff`` ended with exit status 0.
+
+Every stage of the top read the same as in the build of 0f8219e
+(runs/top_closure.rst, section "Build of 0f8219e"), which made
+every stage before 5_skew with the same inputs. The extractions of
+5_route, 5_eco, 5_eco2 and 5_slew are the same as that build's, but for
+their date lines, and the top's final netlist and DEF are the same files
+as those of that build after it was moved to b64faef (top_signoff_15).
+The tile's final database and netlist, and the top's floorplan, placement
+and clock tree databases, are the same files as those of the empty-folder
+build of b64faef (a clean clone stopped in its route). The
+figures of both whole runs equal those of tile_signoff_9 and
+top_signoff_15, to the last digit that report.json holds, except the time
+that the RTL simulation took.
+
+Verdicts
+--------
+
+nlc_tile, whole run in ``make signoff`` (tile_signoff_10) and ``--release``
+(tile_release_1)::
+
+    SIGNOFF PASS nlc_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+nlc_top, whole run in ``make signoff`` (top_signoff_16); its record check
+passed against runs/signoff.csv (17 of 17 items)::
+
+    SIGNOFF PASS nlc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+nlc_top, ``--release`` (top_release_1)::
+
+    SIGNOFF PASS nlc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Project checks in ``make signoff`` (``make checks tile-check-final
+top-check``)::
+
+    scan shift: PASS  nlc_tile, 4 chains in 1 Icarus runs (22 s), 0 misses
+    scan shift: PASS  nlc_top, 37 chains in 9 Icarus runs (428 s), 0 misses
+    reset X: PASS  0 of 47 control outputs unknown after reset
+    flat timing: PASS  0 misses in 4 sessions (79 s)
+    hold signal: PASS  0 misses in 2 sessions (81 s)
+    vt mix: PASS  0.32 % of 212835 cells over all levels (at most 28 %)
+    ir split: PASS  2 rails, 0 misses
+    lef pins: PASS  nlc_tile 316 signal pins, 0 listed; nlc_top 718 signal pins, 0 listed
+    floorplan, nlc_tile final: every item PASS (utilization 57.95%)
+    floorplan, nlc_top final: every item PASS (channel cells 0 of 3907; 1532 of 1600 per-tile copies reached)
+
+The flat timing check, across both levels with sign-off's netlists and
+extraction::
+
+    PASS  setup func  slow  worst slack     14.6 ps  at u_tap_accum.accumulator[1][27]_reg/D
+    PASS  hold  func  slow  worst slack      5.1 ps  at u_feed_out.g_tile[2].y_g1[6]_reg/D
+    PASS  skew  smp_clk slow    93.4 ps (at most 100) over 15328 clock pins, 416.5 ps at tile_x[391]_reg/CLK to 509.8 ps at u_feed_in.data_p0[2]_reg/CLK
+    INFO  memories smp_clk slow  8 clock pins 32.0 to 35.8 ps ahead of the registers' mean
+    PASS  setup func  fast  worst slack    221.7 ps  at u_delay_buffer.error_e0[32]_reg/D
+    PASS  hold  func  fast  worst slack      0.9 ps  at u_feed_out.g_tile[1].y_g1[6]_reg/D
+    PASS  skew  smp_clk fast    64.8 ps (at most 100) over 15328 clock pins
+    INFO  memories smp_clk fast  8 clock pins 32.8 to 36.7 ps ahead of the registers' mean
+    PASS  hold  shift slow  worst slack     26.1 ps  at u_delay_buffer.read_bank_reg/SI
+    PASS  hold  shift fast  worst slack      1.9 ps  at u_delay_buffer.read_bank_reg/SI
+
+Port margins
+------------
+
+The least port-path slacks of top_signoff_16, read from its timing
+reports (``timing/<mode>/<corner>/sta.tsv`` of the run; a reading, not a
+check), are listed in the following table. Inputs count as paths from a
+port to a register; the recovery paths of the resets are left out.
+
+==========  ================  ===============  ===============  =============================================
+Mode        Path              SS               TT               FF
+==========  ================  ===============  ===============  =============================================
+func        input setup       +48.6 ps         +162.9 ps        +225.6 ps
+func        input hold        +20.8 ps         +10.6 ps         +6.9 ps (scan_in[34] to u_delay_buffer.read_bank_reg/SI)
+func        output setup      +34.2 ps         +155.4 ps        +237.8 ps (scan_out[28] at every corner)
+func        output hold       +67.1 ps         +44.3 ps         +32.5 ps (out_data[179] at every corner)
+shift       input hold        +20.8 ps         +10.6 ps         +6.9 ps
+shift       output hold       +67.1 ps         +44.3 ps         +32.5 ps
+==========  ================  ===============  ===============  =============================================
+
+The least input setup at SS is at err_data[59] into
+u_delay_buffer.error_e0[59]_reg. In shift mode every setup margin is above
+5.1 ns.
+
+Figures against the README
+--------------------------
+
+Each line of the README's table of targets was set beside the figure of
+this build. The README's table before this release gave the figures of
+the moved build of b64faef (tile_signoff_8, top_signoff_13 and
+top_signoff_14). Every line agrees to the last digit given, and the table
+now cites this build's runs:
+
+==================  ===================================================================  =====
+README line         This build                                                           Agree
+==================  ===================================================================  =====
+Clock, tile         setup +26.1 ps, hold +7.9 ps (tile_signoff_10)                       yes
+Clock, top          setup +14.6 ps at SS, hold +2.2 ps at FF, +8.1 ps at SS              yes
+Clock, flat         setup +14.6 ps at SS, hold +0.9 ps at FF (func), +1.9 ps (shift)     yes
+Throughput          32 samples per cycle (bench, both runs)                              yes
+Sample latency      10 cycles (bench, both runs)                                         yes
+Tap update          bench run tap_update on RTL; gatesim tap_update on each level's      yes
+                    final netlist from four initial states (tile_signoff_10,
+                    top_signoff_16)
+Tile size           22,120 at synthesis, 23,353 placed                                   yes
+Top size            15,688 at synthesis; 212,835 cells over all levels (Vt mix check)    yes
+Outline             311.202 x 248.940 um, 1.2501 to 1, 77,470.6 um2                      yes
+Tile utilization    57.95% in 85.050 x 65.880 um (5,603.1 um2)                           yes
+Channels            9 channels of 2.184 to 11.958 um; 0 of 3,907 channel cells other     yes
+                    logic; 1,532 of 1,600 per-tile copies reached
+Keep-out            22 x 22 um at 124.481, 74.682 um, M1 to M5, 19.0 um from a tile      yes
+Skew, flat          93.4 ps at SS, 64.8 ps at FF over 15,328 pins; memories 32.0 to      yes
+                    35.8 ps ahead at SS, 32.8 to 36.7 ps at FF
+Port skew           44.7 ps at SS, 32.7 ps at TT, 32.1 ps at FF (47.05 ps)               yes
+Slew                tile 0.213 ns at SS and 0.220 ns at FF; top 0.290 ns at SS; clock    corrected
+                    pins 49.6 ps at TT. The README gave the tile's SS figure alone,
+                    and now gives its worst corner, FF
+IR drop             tile 0.223% / 0.186%; top 2.268% / 2.146%; sum 2.492% / 2.333%       yes
+Power               tile 12.83 mW; top 177.9 mW (estimates)                              yes
+Vt mix              0.32% SLVT of 212,835 cells                                          yes
+Port budgets        timing and sdc checks pass at both levels                            yes
+Hold signal         setup at least 97.4 ps at SS, hold at least 67.2 ps at FF            yes
+Coverage, mutants   100% lines, 100% branches; 27 of 30 and 20 of 20 (top)               yes
+Write spacing       bench run write_spacing passes (top_signoff_16, bench and gatesim)   yes
+==================  ===================================================================  =====
+
+Open items
+----------
+
+signoff/pending is empty, and both levels are signed off. Nothing of the
+specification is open. The thin margins, and what was not done, are:
+
+- Port skew at SS is 44.7 ps against 47.05 ps, a margin of 2.4 ps. The
+  earliest port registers, u_delay_buffer.error_e0 behind the error path's
+  clock gates, have every clock stage at the slowest flavour, so 5_skew
+  cannot move them later.
+- Flat hold at FF is +0.9 ps, on the path from tile 1's output to its G1
+  register u_feed_out.g_tile[1].y_g1[6]_reg. Sign-off times each tile by
+  its view and reads +2.2 ps at the top.
+- The least port hold margin is +6.9 ps at FF, from scan_in[34] to
+  u_delay_buffer.read_bank_reg/SI.
+- 5_skew's goal for the flat spread is 85 ps, and it reached 93.4 ps. What
+  is left lies in the top's own registers: u_feed_in.data_p0 shares its
+  leaf buffers and has no stage of its own.
+- The ECO stages' read of the flow's SPEF does not stop on a SPEF name
+  that sta cannot place. Only 5_skew's flat read does. The one known cause,
+  buffers named as their nets, is removed, and every stage now stops on
+  it.
+- The power and IR figures of the top are estimates: each memory counts
+  at its model's typical Liberty power.
+- Two empty-folder builds of the top (this one and the clean clone of
+  b64faef) gave the same databases up to the clock tree. The builds of
+  0f8219e and of 10463f6 gave the same extractions through 5_eco2 and the
+  same sign-off figures. Repeatability beyond that was not tested.
+
+Earlier release build of 24c13f5
+--------------------------------
+
+The record of the earlier build follows, as it was written.
+
+Checkout
+~~~~~~~~
 
 The release build was started from a clean clone of commit 9f5b588 into
 an empty folder with no build folder, on the machine's installed tools:
@@ -34,7 +249,7 @@ its lock check had nothing to compare (N/A); ``signoff lock`` in the working
 checkout read ``LOCK PASS`` (0 of 2 locked files missing or changed).
 
 Commands
---------
+~~~~~~~~
 
 Build of commit 9f5b588 from an empty folder (times UTC, 2026-12-26):
 
@@ -78,7 +293,7 @@ with them), and the flat timing check failed. The recorded run
 top_signoff_10 was made on the same build after the rows were removed.
 
 Verdicts
---------
+~~~~~~~~
 
 nlc_tile, whole run (tile_signoff_3) and ``--release``::
 
@@ -105,7 +320,7 @@ Project checks (``make checks tile-check-final top-check``)::
     flat timing: FAIL  4 misses in 4 sessions
 
 Figures against the README
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each line of the README's table of targets was set beside the figure that
 this build gave. The tile's lines (clock, tile size, tile utilization, the
@@ -121,7 +336,7 @@ ps, worst slew 0.291 ns, IR 2.269% / 2.108%, IR split 2.497% / 2.319%, power
 67.7 ps (hold, FF), flat skew 202.5 / 180.1 ps and flat hold -12.4 ps.
 
 Second build from an empty folder
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 To meet the rule of a build from an empty folder, a second clone, of
 commit b9d2be3, whose flow is that of 24c13f5 (no input of any stage
@@ -209,7 +424,7 @@ the release; a hold repair after the last route (stage 5_hold) is added
 after it. Neither has been built.
 
 Open items
-----------
+~~~~~~~~~~
 
 - flat_timing (signoff/pending): flat skew 202.5 ps at SS and 180.1 ps at FF
   against 100 ps, flat hold -12.4 ps at FF (func) and -10.3 ps (shift) at
