@@ -60,8 +60,9 @@ Command                                                               Time      
 
 ``make -j2 signoff`` ended without an error line: the target prints ``make
 signoff: a step above failed`` and make an error line when any step
-fails, and its log has neither. Its exit status was not captured.
-``make handoff`` ended with exit status 0.
+fails, and its log has neither. Its exit status was not captured; that of
+the second ``make signoff`` below was 0. ``make handoff`` ended with exit
+status 0.
 
 Every stage of the top read the same as in the build of 0f8219e
 (runs/top_closure.rst, section "Build of 0f8219e"), which made
@@ -120,6 +121,27 @@ extraction::
     INFO  memories smp_clk fast  8 clock pins 32.8 to 36.7 ps ahead of the registers' mean
     PASS  hold  shift slow  worst slack     26.1 ps  at u_delay_buffer.read_bank_reg/SI
     PASS  hold  shift fast  worst slack      1.9 ps  at u_delay_buffer.read_bank_reg/SI
+
+make signoff on the records commit
+----------------------------------
+
+The same clone was then moved to commit 4e4751c, which adds these
+records and changes records and documents only. ``make -j2 signoff`` was
+run there again, from 00:34 to 00:53, and ended with exit status 0. (A
+start a few seconds before it, made while the clone still stood at
+10463f6 because the move had failed on the picture that ``make
+top-picture`` had rewritten, was stopped at once. It had only emptied the
+output folders of make's two sign-off runs.) make
+redid no stage: no synthesis or layout tool ran. Both sign-off runs and
+the project's checks ran again:
+
+- nlc_tile: SIGNOFF PASS, 27 groups passed (tile_signoff_11);
+- nlc_top: SIGNOFF PASS, 29 groups passed, the record among them
+  (top_signoff_17);
+- every project check: PASS.
+
+Their figures equal those of tile_signoff_10 and top_signoff_16, except
+the time that the RTL simulation took.
 
 Port margins
 ------------

@@ -81,3 +81,5 @@ tile-signoff-10,nlc_tile,4,sign-off,23353,26.1,0.0,7.9,0,0,3036.7,58.0,release_1
 tile-release-1,nlc_tile,4,sign-off,23353,26.1,0.0,7.9,0,0,3036.7,58.0,release_1_0.rst
 top-signoff-16,nlc_top,4,sign-off,26011,14.6,0.0,2.2,,0,3991.7,,release_1_0.rst
 top-release-1,nlc_top,4,sign-off,26011,14.6,0.0,2.2,,0,3991.7,,release_1_0.rst
+tile-signoff-11,nlc_tile,4,sign-off,23353,26.1,0.0,7.9,0,0,3036.7,58.0,release_1_0.rst
+top-signoff-17,nlc_top,4,sign-off,26011,14.6,0.0,2.2,,0,3991.7,,release_1_0.rst

@@ -54,6 +54,9 @@ signoff` (tile_signoff_10, top_signoff_16) and in `signoff run --release`
 passes on its netlists and layouts, flat timing among them, and
 signoff/pending is empty. The build was made from a clean clone into an
 empty folder, and the commits after it change records and documents only.
+`make signoff` on the same build at commit 4e4751c, which adds the
+release records, redid no stage and passed again with exit status 0
+(tile_signoff_11, top_signoff_17).
 
 The margins that are thin:
 
