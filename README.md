@@ -67,8 +67,9 @@ The margins that are thin:
 - port hold at FF, +6.9 ps, from scan_in[34] (integration notes,
   section 4).
 
-The way to closure is recorded in runs/top_closure.rst. The fixes that
-the release rests on are listed below, each with its commit:
+The way to closure is recorded in runs/top_closure.rst, whose sections
+are named below. The fixes that the release rests on are listed below,
+each with its commit:
 
 - 24c13f5: the repeater stage 5_slew opens the router's incremental
   window before it inserts repeaters, and stops when a net with two or
