@@ -47,6 +47,32 @@ set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks ring_clk]
 set_max_delay $smp_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks smp_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks smp_clk]
 
+# Handshake legs
+# Each edge of a write or refresh acknowledge must reach the ring side's first
+# synchronizer stage within one ring_clk period of the request edge that
+# caused it. In between lie the request leg, up to one smp_clk period waiting
+# for the first stage's edge, two more smp_clk edges through the second stage
+# and the acknowledge register, and the acknowledge leg. That leaves
+# 4,000 - 3 x 941 - 28 (setup uncertainty) = 1,149 ps for both legs together.
+# Each leg is bounded at 560 ps with clock latency counted, so that the two
+# bounds added hold the clock skew of the round trip as well as each leg's
+# clock-to-output, wire and setup.
+set handshake_leg 560
+set handshake_legs {
+    u_ring_slave.u_ring_frame.write_request_reg    u_ring_slave.u_write_request_sync.first_stage_reg
+    u_ring_slave.u_config.write_acknowledge_reg    u_ring_slave.u_write_acknowledge_sync.first_stage_reg
+    u_ring_slave.refresh_request_reg               u_ring_slave.u_refresh_request_sync.first_stage_reg
+    u_ring_slave.refresh_acknowledge_reg           u_ring_slave.u_refresh_acknowledge_sync.first_stage_reg
+}
+foreach {launch capture} $handshake_legs {
+    set launch_cell  [get_cells $launch]
+    set capture_cell [get_cells $capture]
+    if {![llength $launch_cell] || ![llength $capture_cell]} {
+        error "handshake leg $launch to $capture is not in the netlist"
+    }
+    set_max_delay $handshake_leg -from $launch_cell -to $capture_cell
+}
+
 # ============================================================================
 # Input transitions
 # ============================================================================

@@ -120,7 +120,9 @@ module nlc_top
   // Tiles
   // ==========================================================================
   for (genvar t = 0; t < TILE_COUNT; t++) begin : g_tile
-    nlc_tile u_tile (
+    nlc_tile #(
+      .ORDER2_DEPTH   (ORDER2_DEPTH)
+    ) u_tile (
       .smp_clk        (smp_clk),
       .srst_in        (smp_reset),
       .x_in           (tile_x[t]),

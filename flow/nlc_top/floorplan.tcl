@@ -225,6 +225,23 @@ set tiles [instances_of $tile_master]
 if {[llength $tiles] != [llength $tile_slots]} {
     error "[llength $tiles] $tile_master instances for [llength $tile_slots] slots"
 }
+
+# Every signal pin of the hardened tile must be connected. A top synthesized
+# at another ORDER2_DEPTH than the tile's leaves bus bits of x_in, tap_in,
+# gx_in and grad_out open, and link_design passes that without a word.
+set open_pins {}
+foreach inst $tiles {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {[$iterm getNet] eq "NULL"} {
+            lappend open_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $open_pins]} {
+    error "[llength $open_pins] $tile_master pins are not connected, e.g. [lindex $open_pins 0],\
+        so the tile and the top were built at different depths"
+}
 set tile_report {}
 foreach inst $tiles slot $tile_slots {
     lassign [slot_origin $slot] x y
