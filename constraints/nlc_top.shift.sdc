@@ -39,8 +39,22 @@ set_timing_derate -late  1.10 -cell_delay $memory_cells
 # ============================================================================
 # Shift holds scan enable high, and test mode bypasses both reset
 # synchronizers so that the tester drives the resets directly.
-set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+
+# Scan enable is held at the scan flops' SE pins rather than at its port.
+# OpenSTA passes no clock edge through an ICG whose test enable is a constant
+# 1, so a constant at the port would leave every register behind a clock gate
+# untimed. The gates' test enables stay free and are timed from the port at
+# the port budget. A netlist without scan flops has nothing to hold.
+set scan_enable_pins {}
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]] {
+    if {[get_property $pin lib_pin_name] eq "SE"} {
+        lappend scan_enable_pins $pin
+    }
+}
+if {[llength $scan_enable_pins]} {
+    set_case_analysis 1 $scan_enable_pins
+}
 
 # ============================================================================
 # Port drive and load
@@ -60,7 +74,7 @@ set smp_outside [at_mean_arrival smp_clk]
 set ring_ports [get_ports {ring_* scan_in[36] scan_out[36]}]
 set smp_inputs  {}
 set smp_outputs {}
-foreach port [get_ports {in_* err_* smp_rst_n scan_in*}] {
+foreach port [get_ports {in_* err_* smp_rst_n scan_en scan_in*}] {
     if {$port ni $ring_ports} { lappend smp_inputs $port }
 }
 foreach port [get_ports {out_* scan_out*}] {

@@ -86,7 +86,11 @@ err_data and err_valid. The equalizer must do the following:
   restart it whenever the slice is reset;
 * return the error of a word exactly DELAY cycles after the word was
   presented on in_data, where DELAY is the value written to the DELAY
-  register (120 to 250).
+  register (120 to 250);
+* write DELAY only while CTRL.ADAPT is 0, and return errors at the new delay
+  before ADAPT is set to 1 again, since the slice moves to the new DELAY at an
+  smp_clk edge that the equalizer cannot see (setting ADAPT restarts the fill
+  counter).
 
 The slice restarts its pairing after every hold and reset, so the equalizer
 needs no knowledge of holds.
@@ -114,6 +118,24 @@ smp_clk and ring_clk enter on the south edge and are asynchronous to each
 other. smp_rst_n must be held low for at least 16 smp_clk cycles and at least
 12 ns, and ring_rst_n for at least four ring_clk cycles. Either can be
 asserted alone.
+
+Every path between the two clocks is bounded by set_max_delay in the mode
+constraints. The request and acknowledge paths of the write and refresh
+handshakes, from their register to the first flip-flop of the other domain's
+synchronizer, are bounded at 560 ps with clock latency counted. With both
+legs at that bound an acknowledge edge reaches the ring side 560 + 3 x 941 +
+560 = 3,943 ps after its request edge, within one ring_clk period less the
+28 ps setup uncertainty, which the handshake and spacing tables of the
+interface datasheet (section 7.5) need at every phase. The held data of both
+handshakes and the smp_clk reset seen by the ring side are bounded at one
+smp_clk period with clock latency left out. The hold checks between the clocks are
+cut. The hand-off SDC carries the same bounds.
+
+In shift mode scan_en is held at 1 by case analysis on the SE pins of the
+scan flops, not on the port. OpenSTA passes no clock edge through an ICG
+whose test enable is a constant 1, so a constant on the port would leave the
+registers behind every clock gate untimed. The clock gates' test enables are
+timed from the port at the shift budget.
 
 The clock arrivals of the routed top (run top_signoff_16, the build of
 release 1.0) are listed in the following table. The mean arrival at the port

@@ -14,7 +14,13 @@ cycle of smp_clk (1.0625 GHz). It streams with valid and no backpressure on
 every interface. This datasheet gives what is seen at the ports and in the
 registers of nlc_top, cycle by cycle, fully enough to build a reference model
 and a testbench from it. All widths are those of ORDER2_DEPTH = 4, the depth
-that the first synthesis chose (specification, section 2).
+that the first synthesis chose (specification, section 2). At depth D,
+in_data holds 31 + D samples, of which samples 0 to D - 2 are the preceding
+slice's, and tile t takes in_data samples 4t to 4t + D + 2. The gradient
+sample comes with D - 1 predecessors (8D bits for each tile, a delay-buffer
+word of 64D bits in 2D memories). The taps are t20 to t2(D-1), t30 and t31,
+at 0x10 + 2m for m = 0 to D + 1, and the tap addresses above them are not
+listed.
 
 Edges are counted on smp_clk. "Edge k" is the k-th rising edge, and "the
 value before edge k" is what a register held in the cycle that edge k ends.
@@ -194,7 +200,7 @@ is 32 samples per cycle.
 5.1 Held edges
 --------------
 
-in_hold is loaded into its port register at every edge. The hold register H1
+in_hold is loaded into its port register at every edge out of reset. The hold register H1
 of each tile, and the top's own copies of it, load the port register at the
 next edge. An edge k is held when H1 holds 1 before edge k and the slice is
 not in reset.
@@ -455,7 +461,12 @@ until the second smp_clk edge after its rise), passed through two ring_clk
 flip-flops.
 While SMP_RESET is seen, the ring side drops a request in progress, refuses
 writes and holds the copies of CTRL, STEP, DELAY, the taps and FILLED at their
-reset values. Reads are still served, with status 01, from those copies.
+reset values. The copies take those values one ring_clk edge after the first
+edge at which SMP_RESET is seen, so a read whose data byte is taken at that
+first edge returns SMP_RESET set with the copies of the last refresh (STATUS
+reads 0x09 when FILLED was set). Reads are served from the copies with status
+01 once the copies have been refreshed since the ring side's reset (section
+7.7), and with status 10 before.
 WRITE_LOST is set when a write request is still high while SMP_RESET is seen.
 A write whose acknowledge the ring side has already seen counts as done,
 although the reset then returns its register to the reset value.
@@ -482,19 +493,24 @@ CTRL       updates the ring-side copy at once and starts a write handshake
 STEP       the same, with the clamped value
 DELAY      the same, with the clamped value
 STATUS     clears the sticky bits written with 1, at once
-TAPm_LO    is held in the ring domain until the high byte of that tap
+TAPm_LO    is held in the ring domain; the held low byte stays, and every
+           later TAPm_HI write carries it until the next TAPm_LO write
 TAPm_HI    starts a write handshake that carries the whole 10-bit tap
 =========  ==================================================================
 
 A write that starts a handshake keeps the ring side busy for six ring_clk
 edges after its byte 3. The smp_clk domain changes the acknowledge at the
-third smp_clk edge after each edge of the request, 1.9 to 2.8 ns after it,
-or at most 3.8 ns after it when the first synchronizer flip-flop resolves
-one cycle late. This is always less than one ring_clk cycle, so each edge of
-the acknowledge is first sampled at the ring_clk edge after the one that
-changed the request, whatever the phase between the clocks. The handshake of
-a write whose byte 3 arrives at ring_clk edge b runs as listed in the
-following table.
+third smp_clk edge after each edge of the request reaches its first
+synchronizer flip-flop, 1.9 to 2.8 ns after it arrives there. A first
+flip-flop that resolves to the old value counts within that time, since the
+next edge takes the request. The request and the acknowledge each take at
+most 560 ps from their register to the first flip-flop of the other domain,
+clock skew included, so each edge of the acknowledge arrives at most
+560 + 2,823 + 560 = 3,943 ps after the request edge. This is less than one
+ring_clk cycle with its setup uncertainty, so each edge of the acknowledge is
+first sampled at the ring_clk edge after the one that changed the request,
+whatever the phase between the clocks. The handshake of a write whose byte 3
+arrives at ring_clk edge b runs as listed in the following table.
 
 =========  ==============================================================
 Edge       Write handshake
@@ -561,7 +577,7 @@ STEP       the same
 DELAY      the same
 STATUS     the ring-side bits and FILLED from the last refresh
 TAPm_LO    the low byte of the last refreshed tap m; latches its high bits
-           when it returns status 01
+           at byte 2 whenever its code is 01, with or without the marker
 TAPm_HI    the high bits latched by the last TAPm_LO read, sign-extended
 =========  ==================================================================
 
@@ -582,7 +598,7 @@ synchronizer (nlc_reset_sync). Its output is loaded at every edge into a
 reset register in the top and in every tile, which resets the smp_clk domain
 synchronously. When smp_rst_n rises before edge b, the reset registers are 1
 up to edge b+2 and the first edge at which the slice accepts in_data,
-err_data and ring writes is b+3.
+in_hold, err_data and ring writes is b+3.
 
 While the smp_clk domain is in reset:
 
@@ -622,7 +638,10 @@ drops any frame in progress.
 -------------
 
 With test_mode high both synchronizers are bypassed and the resets follow
-their ports directly. test_mode and scan_en are held low in functional use.
+their ports directly. The smp_clk reset register stays in the path, so when
+smp_rst_n rises before edge b the first accepting edge is b+1. When
+ring_rst_n rises before ring_clk edge b the first ring byte is taken at b.
+test_mode and scan_en are held low in functional use.
 
 9 Memories
 ==========

@@ -214,17 +214,15 @@ on.
 * The smp_clk domain detects a request as the synchronized request being 1
   when it was 0 at the edge before. The register that holds the earlier value
   follows the request also in reset.
-* Each tap has its own read latch and its own held low byte, and the held
-  low byte stays after the high-byte write. The vectors always write the low
-  byte first.
+* Each tap has its own read latch and its own held low byte (interface
+  datasheet, sections 7.5 and 7.7). The vectors always write the low byte
+  first.
 * The gradient valids of the tile lanes are cleared with those of D1 to R4
   while CTRL.ADAPT is 0, which looks the same at the accumulators as dropping
   them at R1.
 
-The test_mode part of the reset_both run takes "the resets follow their
-ports directly" to mean that, with test_mode high, the smp_clk reset register
-loads the inverted smp_rst_n at every edge, and that the ring side is in reset
-at every ring_clk edge before which ring_rst_n is low.
+The test_mode part of the reset_both run follows the interface datasheet,
+section 8.3.
 
 4 Mutants and coverage
 ======================

@@ -101,6 +101,10 @@ check-flat-timing-fails:
 	    --top-spef $(CHECKS_TOP_SPEF) --tile-spef tests/cases/flat_timing_bad_tile.spef \
 	    --out $(CHECKS_BUILD)/flat_timing_bad > $(CHECKS_BUILD)/flat_timing_bad.log 2>&1; \
 	    $(call expect_failure,flat_timing_bad,FAIL  parasitics)
+	python3 scripts/flat_timing.py --modes func shift --corners slow \
+	    --sdc shift=tests/cases/flat_shift_port_case.sdc $(FLAT_INPUTS) \
+	    --out $(CHECKS_BUILD)/flat_timing_shift_bad > $(CHECKS_BUILD)/flat_timing_shift_bad.log 2>&1; \
+	    $(call expect_failure,flat_timing_shift_bad,FAIL  clocked shift slow)
 
 check-hold-signal-fails:
 	@mkdir -p $(CHECKS_BUILD)

@@ -17,6 +17,7 @@ SCRIPTS = {
 SDC = "constraints/nlc_top.{mode}.sdc"
 FLAVOUR = re.compile(r"_ASAP7_75t_(SL|L|R)\b")
 ITEM = re.compile(r"^(PASS|FAIL|INFO)  ")
+CLOCKED = re.compile(r"^INFO  clocked (?P<mode>\S+)\s+(?P<corner>\S+)\s+(?P<clocked>\d+) of (?P<registers>\d+) ")
 
 
 def flavours_used(paths):
@@ -125,6 +126,38 @@ def main():
         if not result["problem"] and not any(ITEM.match(line) for line in result["lines"]):
             failures += 1
             print(f"FAIL  session {result['mode']} {result['corner']}  reported nothing; see {result['log']}")
+
+    if arguments.report == "flat_timing":
+        # Shift must time every smp_clk register that func times. A mode whose
+        # case analysis stops the clock at the clock gates clocks fewer.
+        clocked = {}
+        for result in results:
+            for line in result["lines"]:
+                found = CLOCKED.match(line)
+                if found:
+                    clocked[(found["mode"], found["corner"])] = (int(found["clocked"]), int(found["registers"]))
+        for result in results:
+            key = (result["mode"], result["corner"])
+            if result["problem"]:
+                continue
+            if key not in clocked:
+                failures += 1
+                print(f"FAIL  clocked {result['mode']} {result['corner']}  no count of clocked registers")
+                continue
+            count, registers = clocked[key]
+            if count == 0 or count < registers:
+                failures += 1
+                print(f"FAIL  clocked {result['mode']} {result['corner']}  {count} of {registers} smp_clk "
+                      f"register clock pins get a clock edge")
+            if result["mode"] != "func":
+                reference = clocked.get(("func", result["corner"]))
+                if reference is None:
+                    failures += 1
+                    print(f"FAIL  clocked {result['mode']} {result['corner']}  no func session to compare with")
+                elif count < reference[0]:
+                    failures += 1
+                    print(f"FAIL  clocked {result['mode']} {result['corner']}  {count} smp_clk register clock "
+                          f"pins are clocked, below the {reference[0]} of func")
 
     seconds = max(result["seconds"] for result in results)
     print(f"{title}: {'FAIL' if failures else 'PASS'}  {failures} misses in {len(results)} sessions "

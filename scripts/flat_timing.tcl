@@ -85,6 +85,25 @@ set ::clock_tree_built 1
 source $::env(FLAT_SDC)
 
 # ============================================================================
+# Clocked registers
+# ============================================================================
+# A register clock pin counts as clocked when an smp_clk edge reaches it. A
+# constant 1 on a clock gate's enable stops the edge in OpenSTA, and every
+# register behind that gate then drops out of the checks below unseen.
+set register_pins [all_registers -clock smp_clk -edge_triggered -clock_pins]
+set clocked 0
+foreach pin $register_pins {
+    set cell [get_property [$pin instance] ref_name]
+    set edge [expr {[regexp {^(DFFL|SDFL)} $cell] ? "fall" : "rise"}]
+    set arrival [get_property $pin arrival_max_$edge]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+        incr clocked
+    }
+}
+puts [format "INFO  clocked %-5s %-4s  %d of %d smp_clk register clock pins" \
+    $mode $corner $clocked [llength $register_pins]]
+
+# ============================================================================
 # Setup and hold
 # ============================================================================
 foreach {check side} {setup max hold min} {
