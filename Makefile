@@ -4,7 +4,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all test vectors top-function tile-function tile-early top-early \
+.PHONY: all test vectors top-function tile-function bench-depth2 bench-depth2-fails tile-early top-early \
         check-floorplan check-floorplan-fails signoff handoff top-picture clean
 
 all: tile-place top-place
@@ -19,14 +19,57 @@ include flow/checks.mk
 test:
 	python3 scripts/ci_steps.py
 
+VECTORS ?= tests/cases
+
 vectors:
-	python3 model/make_cases.py --directory tests/cases
+	python3 model/make_cases.py --directory $(VECTORS)
+	NLC_ORDER2_DEPTH=2 python3 model/make_cases.py --directory $(VECTORS)/depth2 outputs adaptation
 
 top-function:
 	signoff run signoff/nlc_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top_function
 
 tile-function:
 	signoff run signoff/nlc_tile.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_tile_function
+
+# The testbench at ORDER2_DEPTH 2 on its committed vectors, with the RTL taken
+# from BENCH_DEPTH2_RTL. Each run must end with its pass line, because the
+# testbench finishes with exit status 0 whether it passes or not.
+BENCH_DEPTH2       ?= build/bench_depth2
+BENCH_DEPTH2_RTL   ?= rtl
+BENCH_DEPTH2_CASES := outputs adaptation
+
+bench-depth2: $(foreach name,$(BENCH_DEPTH2_CASES),tests/cases/depth2/$(name)_smp.txt tests/cases/depth2/$(name)_ring.txt)
+	@mkdir -p $(BENCH_DEPTH2)
+	@sources=$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1; \
+	iverilog -g2012 -DNLC_DEPTH_PARAMETER -P nlc_top_tb.ORDER2_DEPTH=2 -s nlc_top_tb -o $(BENCH_DEPTH2)/nlc_top_tb.vvp \
+	    $$(echo $$sources | sed 's#rtl/#$(BENCH_DEPTH2_RTL)/#g') $(BENCH_DEPTH2_RTL)/macros/fakeregfile_128x64.sv \
+	    tb/nlc_top_tb.sv > $(BENCH_DEPTH2)/iverilog.log 2>&1 || { cat $(BENCH_DEPTH2)/iverilog.log; exit 1; }
+	@status=0; for name in $(BENCH_DEPTH2_CASES); do \
+	    log=$(BENCH_DEPTH2)/$$name.log; \
+	    vvp -n $(BENCH_DEPTH2)/nlc_top_tb.vvp +test=depth2/$$name +period_ns=0.941 > $$log 2>&1; \
+	    code=$$?; \
+	    cat $$log; \
+	    if [ $$code -eq 0 ] && grep -qx 'BENCH PASS' $$log; then echo "PASS  depth2/$$name"; \
+	    else echo "FAIL  depth2/$$name: exit status $$code, log in $$log"; status=1; fi; \
+	done; \
+	exit $$status
+
+# Bad case: the depth-2 bench on nlc_top with its tiles left at their default
+# depth, which must fail on the outputs and on the adapted taps.
+BENCH_DEPTH2_BAD := build/bench_depth2_bad
+
+bench-depth2-fails:
+	@rm -rf $(BENCH_DEPTH2_BAD) && mkdir -p $(BENCH_DEPTH2_BAD) && cp -r rtl $(BENCH_DEPTH2_BAD)/rtl
+	@patch -s -d $(BENCH_DEPTH2_BAD) -p1 < tests/cases/bench_depth2_bad_top.patch
+	@$(MAKE) --no-print-directory bench-depth2 BENCH_DEPTH2_RTL=$(BENCH_DEPTH2_BAD)/rtl \
+	    BENCH_DEPTH2=$(BENCH_DEPTH2_BAD) > $(BENCH_DEPTH2_BAD)/bench.log 2>&1; \
+	status=$$?; grep "^FAIL\|^PASS\|mismatches" $(BENCH_DEPTH2_BAD)/bench.log; \
+	if [ $$status -eq 0 ]; then echo "bench-depth2-fails: the bad case passed"; exit 1; fi; \
+	for name in $(BENCH_DEPTH2_CASES); do \
+	    grep -q "^FAIL  depth2/$$name" $(BENCH_DEPTH2_BAD)/bench.log || \
+	        { echo "bench-depth2-fails: no failure of depth2/$$name"; exit 1; }; \
+	done; \
+	echo "bench-depth2-fails: failed as expected"
 
 tile-early: build/nlc_tile/3_place.odb
 	signoff run signoff/nlc_tile.toml --early build/nlc_tile/3_place.odb --out build/signoff/ci_tile_early

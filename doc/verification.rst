@@ -18,14 +18,36 @@ ring-side copies and sticky bits, and both handshakes with their two-flop
 synchronizers. The testbench was written from the datasheet alone and reaches
 nothing inside the design.
 
-Both follow the sizing parameter ORDER2_DEPTH, which is set once in the model
-and once in the testbench (a localparam). The sample counts, the terms, the
-gradient sample and the number of taps are derived from it. The vectors are
-built at depth 4, with 35 input samples and six taps. The tap values of the
-cases are given for the second-order terms of depth 4 and the two third-order
-terms, and a smaller depth takes the first of the second-order values. At
-depth 3 the generator builds every case. At depth 2 it refuses dr2_adapt,
-whose taps then do not move within the window that the case checks.
+Both follow the sizing parameter ORDER2_DEPTH, 4 by default. The model takes
+another depth from the environment variable NLC_ORDER2_DEPTH, and the
+testbench from its parameter, which reaches nlc_top when the testbench is
+compiled with NLC_DEPTH_PARAMETER defined (the netlists of the depth-4 build
+carry no parameter). The sample counts, the terms, the gradient sample and
+the number of taps are derived from it. The vectors of section 2 are built at
+depth 4, with 35 input samples and six taps. The tap values of the cases are
+given for the second-order terms of depth 4 and the two third-order terms,
+and a smaller depth takes the first of the second-order values. At depth 3
+the generator builds every case. At depth 2 it refuses dr2_adapt, whose taps
+then do not move within the window that the case checks.
+
+Two runs of their own, in tests/cases/depth2, check nlc_top built at depth 2
+(33 input samples, four taps) in Icarus Verilog with ``make bench-depth2``.
+They are listed in the following table.
+
+==========  ======  ==================================================================
+Run         Cycles  Shows
+==========  ======  ==================================================================
+outputs     976     every tap 0 from reset with a random word valid in every cycle,
+                    out_data sample j equal to in_data sample j + 1, then four tap
+                    writes changing the outputs, each tap read back
+adaptation  985     STEP 4, DELAY 120, CTRL.ADAPT 1, samples of 100 to 127 and +511 on
+                    every error lane 120 cycles after its word, every tap read back
+                    at 511 and STATUS with FILLED set 474 cycles after ADAPT
+==========  ======  ==================================================================
+
+``make bench-depth2-fails`` runs both on the RTL with
+tests/cases/bench_depth2_bad_top.patch applied, which leaves the tiles at
+their default depth, and passes only when both fail.
 
 1.1 Clocks and stimulus
 -----------------------

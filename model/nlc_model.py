@@ -2,18 +2,25 @@
 # nlc_model.py : cycle-exact reference model of nlc_top
 # ============================================================================
 
+import os
 import random
 
 # ============================================================================
 # Sizes, register map and timeline
 # ============================================================================
 
-ORDER2_DEPTH     = 4
+# A build at another depth than the design's is modelled by setting
+# NLC_ORDER2_DEPTH before the model is imported.
+DESIGN_DEPTH     = 4
+ORDER2_DEPTH     = int(os.environ.get("NLC_ORDER2_DEPTH", DESIGN_DEPTH))
 TILES            = 8
 OUTPUT_SAMPLES   = 32
 INPUT_SAMPLES    = OUTPUT_SAMPLES + ORDER2_DEPTH - 1
 TAPS             = ORDER2_DEPTH + 2
 BUFFER_WORDS     = 256
+
+if not 2 <= ORDER2_DEPTH <= 4:
+    raise ValueError(f"NLC_ORDER2_DEPTH {ORDER2_DEPTH} is outside the accepted 2 to 4")
 
 ADDRESS_CTRL     = 0x00
 ADDRESS_STEP     = 0x01

@@ -11,6 +11,8 @@ STEPS = [
     ("lock",               "signoff lock"),
     ("top function",       "make --no-print-directory top-function"),
     ("tile function",      "make --no-print-directory tile-function"),
+    ("bench depth 2",      "make --no-print-directory bench-depth2"),
+    ("bench depth 2 bad",  "make --no-print-directory bench-depth2-fails"),
     ("tile place",         "make --no-print-directory tile-place"),
     ("tile early",         "make --no-print-directory tile-early"),
     ("top synth",          "make --no-print-directory top-synth"),

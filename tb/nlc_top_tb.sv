@@ -4,9 +4,10 @@
 
 `timescale 1ns / 100fs
 
-module nlc_top_tb;
+module nlc_top_tb #(
+  parameter int ORDER2_DEPTH = 4
+);
 
-  localparam int    ORDER2_DEPTH   = 4;
   localparam int    INPUT_SAMPLES  = 32 + ORDER2_DEPTH - 1;
   localparam int    INPUT_BITS     = 8 * INPUT_SAMPLES;
   localparam int    INPUT_WORDS    = (INPUT_BITS + 31) / 32;
@@ -39,7 +40,15 @@ module nlc_top_tb;
   logic [36:0]           scan_in;
   logic [36:0]           scan_out;
 
-  nlc_top dut (
+  // The depth reaches the design only in a build at another depth, since
+  // the sign-off netlists of nlc_top carry no parameter.
+  nlc_top
+`ifdef NLC_DEPTH_PARAMETER
+  #(
+    .ORDER2_DEPTH   (ORDER2_DEPTH)
+  )
+`endif
+  dut (
     .smp_clk        (smp_clk),
     .ring_clk       (ring_clk),
     .smp_rst_n      (smp_rst_n),

@@ -110,7 +110,8 @@ one: the tile holds about 23,300 cells routed, and all levels hold about
 added to reach a count.
 
 The landing checks (`make test`) cover sign-off of the function at both
-levels (bench, mutants, coverage), the tile flow through placement with its
+levels (bench, mutants, coverage), the testbench on a build at
+ORDER2_DEPTH 2 with its own vectors, the tile flow through placement with its
 own checks for unconstrained endpoints, unmatched constraints, illegal
 macros and unconnected supplies, `signoff run --early` at both levels, the
 floorplan and scan check with its failing case, the fast view merge
@@ -147,12 +148,13 @@ The project needs the installed tools `signoff`, `yosys`, `openroad`,
 `$FLOW_HOME/platforms/asap7`. The layout stages and `make signoff` also
 need `$PYTHON_EXE`, a Python with the `klayout` module (GDS streaming and
 layout pictures), and Icarus Verilog (`iverilog`, `vvp`) for the scan-shift
-and reset simulations.
+and reset simulations. `make test` needs Icarus Verilog for the depth-2 bench.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: sign-off of the function at both levels, the tile flow through placement, the early constraint checks, the floorplan check, the fast view merge case and the mutant proofs |
-| `make vectors` | writes the bench's vectors from the reference model into tests/cases |
+| `make test` | the landing checks: sign-off of the function at both levels, the depth-2 bench, the tile flow through placement, the early constraint checks, the floorplan check, the fast view merge case and the mutant proofs |
+| `make vectors` | writes the bench's vectors from the reference model into tests/cases, and those of a build at ORDER2_DEPTH 2 into tests/cases/depth2 |
+| `make bench-depth2` | the testbench on nlc_top built at ORDER2_DEPTH 2, with the vectors in tests/cases/depth2 |
 | `make tile-place`, `make top-place` | the flow of one level up to placement |
 | `make tile-final`, `make top-final` | the flow of one level to GDS and its views (LEF, Liberty per corner, netlist, SPEF) |
 | `make handoff` | both levels to GDS, then their hand-off views in build/handoff (integration notes, section 1) |
