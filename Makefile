@@ -41,7 +41,7 @@ BENCH_DEPTH2_CASES := outputs adaptation
 bench-depth2: $(foreach name,$(BENCH_DEPTH2_CASES),tests/cases/depth2/$(name)_smp.txt tests/cases/depth2/$(name)_ring.txt)
 	@mkdir -p $(BENCH_DEPTH2)
 	@sources=$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1; \
-	iverilog -g2012 -DNLC_DEPTH_PARAMETER -P nlc_top_tb.ORDER2_DEPTH=2 -s nlc_top_tb -o $(BENCH_DEPTH2)/nlc_top_tb.vvp \
+	iverilog -g2012 -DNLC_ORDER2_DEPTH=2 -P nlc_top_tb.ORDER2_DEPTH=2 -s nlc_top_tb -o $(BENCH_DEPTH2)/nlc_top_tb.vvp \
 	    $$(echo $$sources | sed 's#rtl/#$(BENCH_DEPTH2_RTL)/#g') $(BENCH_DEPTH2_RTL)/macros/fakeregfile_128x64.sv \
 	    tb/nlc_top_tb.sv > $(BENCH_DEPTH2)/iverilog.log 2>&1 || { cat $(BENCH_DEPTH2)/iverilog.log; exit 1; }
 	@status=0; for name in $(BENCH_DEPTH2_CASES); do \

@@ -55,7 +55,11 @@ nlc_sync              top    two-flop synchronizer
 nlc_reset_sync        top    reset synchronizer with test bypass
 ====================  =====  ===========================================================
 
-The sizing parameter ORDER2_DEPTH is the number of second-order terms. The
+The sizing parameter ORDER2_DEPTH is the number of second-order terms. It is
+set once, in nlc_pkg, from the macro NLC_ORDER2_DEPTH (4 when the macro is not
+defined), and every module takes it from there, so the tiles and the top
+cannot differ. The top's floorplan stops on a tile pin left open, which is
+what a top synthesized at another depth than the hardened tile shows. The
 plan started from depth 3 (five taps, a 34-sample input, a 192-bit
 delay-buffer word in six memories), with 2 to 4 accepted and the rule that the
 depth moves to whichever depth in range comes nearest 29,000 cells a tile at
@@ -186,7 +190,12 @@ The two clocks meet only in nlc_ring_slave. Every crossing is a two-flop
 synchronizer (nlc_sync) on a request, an acknowledge or the smp_clk reset, or
 data held stable in a register while its request or acknowledge is high. The
 constraints bound each crossing with a maximum delay of one smp_clk period and
-no hold check.
+no hold check. The request and acknowledge legs of both handshakes are
+bounded at 560 ps with clock latency counted, so that an acknowledge edge
+reaches the ring side's first synchronizer stage within 560 + 3 x 941 + 560 =
+3,943 ps of its request edge, inside one ring_clk period less the 28 ps setup
+uncertainty. This keeps the handshake and spacing tables of the interface
+datasheet (section 7.5) true at every phase.
 
 Clock gates (nlc_clock_gate, mapped to the ASAP7 ICG cell, test enable on
 scan_en) carry hold for every group of datapath registers in the tiles and
@@ -202,7 +211,10 @@ chains of one clock each. The tile has four chains. The top carries each tile
 chain to scan ports of its own (chains 0 to 31), and has four smp_clk chains
 (32 to 35) and one ring_clk chain (36) of its own. In shift mode scan_en and
 test_mode are 1 and both clocks run at 10 ns. test_mode bypasses both reset
-synchronizers. No chain ends on the first stage of a synchronizer.
+synchronizers. No chain ends on the first stage of a synchronizer. The shift
+constraints hold scan_en at the scan flops' SE pins, since a constant on a
+clock gate's test enable stops the clock in OpenSTA and would leave the
+registers behind the gate untimed.
 
 6 Floorplan
 ===========

@@ -19,10 +19,9 @@ synchronizers. The testbench was written from the datasheet alone and reaches
 nothing inside the design.
 
 Both follow the sizing parameter ORDER2_DEPTH, 4 by default. The model takes
-another depth from the environment variable NLC_ORDER2_DEPTH, and the
-testbench from its parameter, which reaches nlc_top when the testbench is
-compiled with NLC_DEPTH_PARAMETER defined (the netlists of the depth-4 build
-carry no parameter). The sample counts, the terms, the gradient sample and
+another depth from the environment variable NLC_ORDER2_DEPTH, the testbench
+from its parameter ORDER2_DEPTH, and the RTL from the macro NLC_ORDER2_DEPTH
+(specification, section 2). The sample counts, the terms, the gradient sample and
 the number of taps are derived from it. The vectors of section 2 are built at
 depth 4, with 35 input samples and six taps. The tap values of the cases are
 given for the second-order terms of depth 4 and the two third-order terms,

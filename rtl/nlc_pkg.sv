@@ -1,7 +1,18 @@
 // ============================================================================
-// nlc_pkg.sv : corrector formats and rounding functions
+// nlc_pkg.sv : corrector formats, depth and rounding functions
 // ============================================================================
+`ifndef NLC_ORDER2_DEPTH
+`define NLC_ORDER2_DEPTH 4
+`endif
+
 package nlc_pkg;
+
+  // ==========================================================================
+  // Depth
+  // ==========================================================================
+  // Second-order memory depth, 2 to 4, set only here (NLC_ORDER2_DEPTH), so
+  // that the hardened tile and the top are always built at the same depth.
+  localparam int ORDER2_DEPTH   = `NLC_ORDER2_DEPTH;
 
   // ==========================================================================
   // Formats

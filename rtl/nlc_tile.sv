@@ -3,9 +3,7 @@
 // ============================================================================
 module nlc_tile
   import nlc_pkg::*;
-#(
-  parameter int ORDER2_DEPTH = 4
-) (
+(
   input  logic                                           smp_clk,
   input  logic                                           srst_in,
 

@@ -4,7 +4,6 @@
 module nlc_top
   import nlc_pkg::*;
 #(
-  parameter  int ORDER2_DEPTH  = 4,
   localparam int TILE_COUNT    = 8,
   localparam int TILE_CHAINS   = 4,
   localparam int TOP_CHAINS    = 5,
@@ -120,9 +119,7 @@ module nlc_top
   // Tiles
   // ==========================================================================
   for (genvar t = 0; t < TILE_COUNT; t++) begin : g_tile
-    nlc_tile #(
-      .ORDER2_DEPTH   (ORDER2_DEPTH)
-    ) u_tile (
+    nlc_tile u_tile (
       .smp_clk        (smp_clk),
       .srst_in        (smp_reset),
       .x_in           (tile_x[t]),

@@ -40,15 +40,7 @@ module nlc_top_tb #(
   logic [36:0]           scan_in;
   logic [36:0]           scan_out;
 
-  // The depth reaches the design only in a build at another depth, since
-  // the sign-off netlists of nlc_top carry no parameter.
-  nlc_top
-`ifdef NLC_DEPTH_PARAMETER
-  #(
-    .ORDER2_DEPTH   (ORDER2_DEPTH)
-  )
-`endif
-  dut (
+  nlc_top dut (
     .smp_clk        (smp_clk),
     .ring_clk       (ring_clk),
     .smp_rst_n      (smp_rst_n),
