@@ -5,7 +5,7 @@ nlc_tile,cell_area_um2,3036.71
 nlc_tile,core_area_um2,5281.75
 nlc_tile,die_area_um2,5603.09
 nlc_tile,excepted_endpoints,0
-nlc_tile,exceptions,2
+nlc_tile,exceptions,3
 nlc_tile,hold_slack_ns,0.007936
 nlc_tile,period_ns,0.941
 nlc_tile,power_mw,12.8307
