@@ -173,9 +173,10 @@ ring_out_data, ring_out_frame          2.0 ns output  south
 In shift mode every scan port is budgeted at 40% of the 10 ns period.
 
 Every port path meets its budget at SS, TT and FF in both modes in run
-top_signoff_16. The least margins in func mode are listed in the
-following table, read from that run's timing reports. In shift mode the
-hold margins are the same, and every setup margin is above 5.1 ns.
+top_signoff_16, the top of release 1.0. The least margins in func mode are
+listed in the following table, read from that run's timing reports. In
+shift mode, which then left the registers behind the clock gates untimed,
+the hold margins were the same, and every setup margin was above 5.1 ns.
 
 ================  ===========  ===========  ===========  ==========================================
 Path              SS           TT           FF           Least at
@@ -188,8 +189,11 @@ output hold       +67.1 ps     +44.3 ps     +32.5 ps     out_data[179]
 
 Read flat across both levels with sign-off's netlists and extraction (the
 project's flat timing check on the build of release 1.0), setup is +14.6 ps at
-SS and hold +0.9 ps at FF in func mode and +1.9 ps in shift mode. The least
-flat hold margin lies on a path from tile 1's output to its G1 register.
+SS and hold +0.9 ps at FF in func mode. The least flat hold margin lies on a
+path from tile 1's output to its G1 register. The shift figure of that
+build, +1.9 ps, covers only the registers without a clock gate, because its
+shift constraints held scan_en at the port (section 3), and the flat shift
+timing with every register clocked has not yet been read.
 
 5 Floorplan and power
 =====================

@@ -16,7 +16,10 @@ build of release 1.0: commit 10463f6, built from a clean clone into an
 empty folder by `make -j2 signoff` (runs/release_1_0.rst). Its whole runs
 are tile_signoff_10 and top_signoff_16, both SIGNOFF PASS, with the
 project's checks in the same `make signoff`, and its `--release` runs are
-tile_release_1 and top_release_1. A run name refers to a record in runs/
+tile_release_1 and top_release_1. The commits after it repair three
+faults of that release and change the shift and crossing constraints, and
+the current commit is not yet signed off at the top (see Status). A run
+name refers to a record in runs/
 (table of runs in runs/runs.csv). Power and IR figures of the top rest on
 the memory model's typical Liberty power, so they are estimates.
 
@@ -24,7 +27,7 @@ the memory model's typical Liberty power, so they are estimates.
 |---|---|---|---|
 | Clock | smp_clk 941 ps, setup at SS, hold at FF | tile: setup +26.1 ps, hold +7.9 ps, signed off | tile_signoff_10 |
 | | | top: setup +14.6 ps at SS, hold +2.2 ps at FF (+8.1 ps at SS), every corner and mode, with the tile's timing views, signed off | top_signoff_16 |
-| | | flat across both levels: setup +14.6 ps at SS, hold +0.9 ps at FF (func) and +1.9 ps (shift), met | top_signoff_16 (flat timing check) |
+| | | flat across both levels: setup +14.6 ps at SS, hold +0.9 ps at FF (func), met; in shift mode +1.9 ps over the registers without a clock gate only, since release 1.0's shift constraints left every gated register untimed | top_signoff_16 (flat timing check) |
 | Throughput | at least 32 samples per cycle | 32 | bench run workload |
 | Sample latency | at most 13 cycles, port to port | 10 | bench run workload |
 | Tap update | all 32 outputs change on the same word | shown for six tap writes, on RTL and on the final netlists | bench run tap_update; gatesim of tile_signoff_10 and top_signoff_16 |
@@ -43,22 +46,42 @@ the memory model's typical Liberty power, so they are estimates.
 | Port budgets | 425 / 375 / 515 ps, ring 2.0 ns | met in the timing and sdc checks of both whole runs; least margins in the integration notes, section 4 | tile_signoff_10, top_signoff_16 |
 | Hold signal | worst slack for each tile reported | setup at least 97.4 ps at SS, hold at least 67.2 ps at FF, every tile | top_signoff_16 (hold-signal report) |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 27 of 30, 20 of 20, and survivors 3, 15 and 29 proved equivalent | top_signoff_16, make formal |
-| Write spacing | outcome stated below the least spacing | refused at 4 to 6 ring cycles, taken from 7, at every phase | bench run write_spacing |
+| Write spacing | outcome stated below the least spacing | refused at 4 to 6 ring cycles, taken from 7, at every phase; release 1.0's crossing bound did not hold the handshake legs to the 1,149 ps that this needs in silicon | bench run write_spacing |
 
 ## Status
 
-Release 1.0 (commit 10463f6) meets every target of the specification.
-The `signoff` command signs off both levels, in the whole runs of `make
-signoff` (tile_signoff_10, top_signoff_16) and in `signoff run --release`
-(tile_release_1, top_release_1), all SIGNOFF PASS. Every project check
-passes on its netlists and layouts, flat timing among them, and
-signoff/pending is empty. The build was made from a clean clone into an
-empty folder, and the commits after it change records and documents only.
-`make signoff` on the same build at commit 4e4751c, which adds the
-release records, redid no stage and passed again with exit status 0
-(tile_signoff_11, top_signoff_17).
+The current commit is not signed off at the top. It repairs three faults of
+release 1.0 (runs/release_1_0_repairs.rst):
 
-The margins that are thin:
+- the tiles now take ORDER2_DEPTH from nlc_pkg, as the top does, so a build
+  at depth 2 or 3 works; before, they kept depth 4. The depth-4 netlists
+  are byte-identical to release 1.0's, and `make bench-depth2` runs the
+  testbench at depth 2;
+- the request and acknowledge legs of both handshakes are bounded at
+  560 ps with clock latency counted, which the write tables of the
+  interface datasheet (section 7.5) need;
+- shift mode holds scan_en at the scan flops' SE pins, so the registers
+  behind the clock gates are timed, and the flat timing check fails when
+  shift clocks fewer registers than func.
+
+The tile of a new empty-folder build passes every sign-off group with
+these constraints but record, whose exceptions figure was then renewed
+(tile_signoff_12). The top of that build was in its first ECO round when
+these records were written, so its sign-off run and the project's checks,
+flat timing among them, have not run with the new constraints.
+
+Release 1.0 (commit 10463f6) met every target of the specification as its
+constraints stated them. The `signoff` command signed off both levels, in
+the whole runs of `make signoff` (tile_signoff_10, top_signoff_16) and in
+`signoff run --release` (tile_release_1, top_release_1), all SIGNOFF PASS,
+and every project check passed on its netlists and layouts, flat timing
+among them. The build was made from a clean clone into an empty folder.
+`make signoff` on the same build at commit 4e4751c, which added the
+release records, redid no stage and passed again with exit status 0
+(tile_signoff_11, top_signoff_17). signoff/pending lists the items that
+the current commit still has to show at the top.
+
+The margins of release 1.0 that are thin:
 
 - port skew at SS, 44.7 ps against 47.05 ps. The earliest port registers,
   the err_data registers behind the error path's clock gates, already
@@ -98,9 +121,11 @@ pin, Liberty and SPEF at SS, TT and FF, the final netlists, the func and
 shift SDC with every value resolved (they read no other file), and the run
 record.
 
-The RTL is frozen at commit 39a2e26 (the last change under rtl/), and the
-freeze fixes the die outline of nlc_top at 311.202 x 248.940 um (1.2501 to
-1), as the specification states in section 10. The sizing parameter
+The RTL was frozen at commit 39a2e26 and changed since in 65e637f and
+66e04fc, which make the tiles take ORDER2_DEPTH from nlc_pkg and leave the
+depth-4 netlists byte-identical. The freeze fixes the die outline of
+nlc_top at 311.202 x 248.940 um (1.2501 to 1), as the specification states
+in section 10. The sizing parameter
 ORDER2_DEPTH is 4, the top of its range, which the first synthesis chose
 because it came nearest the planned 29,000 cells a tile. The slice
 therefore takes 35 input samples and has six taps and eight memories, as the
@@ -133,8 +158,13 @@ signoff`, `make handoff` and `signoff run --release` at both levels.
   split, LEF pins, and the floorplan checks of both levels.
 - Hand-off views: `make handoff` on the release build (24 files in
   build/handoff).
-- Open: no item. signoff/pending is empty. The thin margins are listed
-  under Status and in runs/release_1_0.rst, section "Open items".
+- Open at the release: no item. The thin margins are listed in
+  runs/release_1_0.rst, section "Open items".
+- Found after the release and repaired in later commits, which are not
+  yet signed off at the top: the tiles ignored a depth other than 4, the
+  crossing bound let the handshake legs exceed what the datasheet's write
+  tables need, and shift mode left the registers behind the clock gates
+  untimed (runs/release_1_0_repairs.rst).
 - An earlier build of commit 24c13f5 was first called release 1.0. That
   clone was built from an empty folder at commit 9f5b588 and then moved to
   24c13f5, and it missed the flat timing (202.5 ps of skew at SS, -12.4 ps
