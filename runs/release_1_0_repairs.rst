@@ -81,14 +81,14 @@ The four legs read as follows on the top of the empty-folder build
 without wire parasitics, after the route with the route stage's
 extraction).
 
-================================================  ================  ============
-Leg                                               4_cts             5_route
-================================================  ================  ============
-write request to u_write_request_sync             +714.6 ps         .
-write acknowledge to u_write_acknowledge_sync     +84.0 ps          +26.1 ps
-refresh request to u_refresh_request_sync         +704.5 ps         .
-refresh acknowledge to u_refresh_acknowledge_sync +68.7 ps          +19.6 ps
-================================================  ================  ============
+=================================================  =========  ========
+Leg                                                4_cts      5_route
+=================================================  =========  ========
+write request to u_write_request_sync              +714.6 ps  .
+write acknowledge to u_write_acknowledge_sync      +84.0 ps   +26.1 ps
+refresh request to u_refresh_request_sync          +704.5 ps  .
+refresh acknowledge to u_refresh_acknowledge_sync  +68.7 ps   +19.6 ps
+=================================================  =========  ========
 
 The acknowledge legs are the tight ones, since their smp_clk register is
 clocked about 347 ps after the ring_clk register that samples them
@@ -129,8 +129,14 @@ of exceptions rose from 2 to 3 with the new case analysis::
     SIGNOFF FAIL nlc_tile (not signed off): 26 passed; failed: record; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
 
 ``signoff run signoff/nlc_tile.toml --only exceptions --record`` renewed that
-figure (9bcbc35). Its other figures equal those of release 1.0: setup
-+26.1 ps, hold +7.9 ps, 3,036.7 um2, 12.83 mW.
+figure (9bcbc35). The whole run was then made again at 9bcbc35 on the same
+tile (tile_signoff_13, 19:44 to 20:27)::
+
+    SIGNOFF PASS nlc_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+Its figures equal those of release 1.0 (setup +26.1 ps, hold +7.9 ps,
+3,036.7 um2, 12.83 mW), but for 5,708 timed endpoints (5,706 before) and
+the 3 exceptions.
 
 Build from an empty folder
 --------------------------
@@ -141,20 +147,25 @@ stage input of the layout: the RTL of 66e04fc synthesizes to the same
 netlists, and the shift SDC, the checks, the bench and the documents are
 read only by sign-off and the checks. Times are UTC, 2026-12-28:
 
-====================================================  =============  ==============================================
-Step                                                  Time           Result
-====================================================  =============  ==============================================
-tile synthesis to views                               16:21 - 17:02  routed, 0 violations
-top synthesis                                         16:21          15,688 cells of its own
-top floorplan, placement, clock tree                  17:02 - 17:15  no open tile pin
-top route (5_route, 5_names)                          17:16 - 19:12  0 violations; setup -48.2 ps, hold -8.3 ps
-first ECO round (5_eco)                               19:12 -        running at landing
-``signoff run signoff/nlc_tile.toml`` (tile_signoff_12) 18:51 - 19:31 FAIL on record only (above)
-====================================================  =============  ==============================================
+=======================================================  =============  ==========================================
+Step                                                     Time           Result
+=======================================================  =============  ==========================================
+tile synthesis to views                                  16:21 - 17:02  routed, 0 violations
+top synthesis                                            16:21          15,688 cells of its own
+top floorplan, placement, clock tree                     17:02 - 17:15  no open tile pin
+top route (5_route, 5_names)                             17:16 - 19:12  0 violations; setup -48.2 ps, hold -8.3 ps
+first ECO round (5_eco)                                  19:12 -        running at landing
+``signoff run signoff/nlc_tile.toml`` (tile_signoff_12)  18:51 - 19:31  FAIL on record only (above)
+the same at 9bcbc35 (tile_signoff_13)                    19:44 - 20:27  SIGNOFF PASS, 27 groups
+=======================================================  =============  ==========================================
 
-The stages ran about twice as long as those of the release build, on a
-machine of the same kind: the tile took 41 minutes (16 before) and the
-top's route 116 (47 before). The route's worst setup path, -48.2 ps from
+Both tile runs were made from a second clone of the same commits, whose
+build/nlc_tile is a link to this build's. The stages ran about twice as
+long as those of the release build, on a machine of the same kind: the
+tile took 41 minutes (16 before), with little beside it, and the top's
+route 116 (47 before). Two CI dry runs and the tile's sign-off runs ran
+beside the top's route and ECO round at a lower priority, so a part of the
+top's time is theirs. The route's worst setup path, -48.2 ps from
 u_delay_buffer.srst_reg to u_feed_out.valid_g1[7]_reg, is left to the ECO
 rounds, as the release build's -7.9 ps was.
 

@@ -85,3 +85,4 @@ tile-signoff-11,nlc_tile,4,sign-off,23353,26.1,0.0,7.9,0,0,3036.7,58.0,release_1
 top-signoff-17,nlc_top,4,sign-off,26011,14.6,0.0,2.2,,0,3991.7,,release_1_0.rst
 top-route-10,nlc_top,4,detailed route,,-48.2,-51.6,-8.3,0,0,,,release_1_0_repairs.rst
 tile-signoff-12,nlc_tile,4,sign-off,23353,26.1,0.0,7.9,0,0,3036.7,58.0,release_1_0_repairs.rst
+tile-signoff-13,nlc_tile,4,sign-off,23353,26.1,0.0,7.9,0,0,3036.7,58.0,release_1_0_repairs.rst

@@ -64,9 +64,9 @@ release 1.0 (runs/release_1_0_repairs.rst):
   behind the clock gates are timed, and the flat timing check fails when
   shift clocks fewer registers than func.
 
-The tile of a new empty-folder build passes every sign-off group with
-these constraints but record, whose exceptions figure was then renewed
-(tile_signoff_12). The top of that build was in its first ECO round when
+The tile of a new empty-folder build is signed off with these
+constraints (tile_signoff_13, SIGNOFF PASS, after the record's exceptions
+figure was renewed). The top of that build was in its first ECO round when
 these records were written, so its sign-off run and the project's checks,
 flat timing among them, have not run with the new constraints.
 
