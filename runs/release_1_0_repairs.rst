@@ -122,7 +122,9 @@ clocked in both (timing/<mode>/<corner>/sta.tsv, worst lines)::
     shift FF: worst max 5.708081  worst min 0.007936
 
 The least shift setup is now the clock gates' test enables from scan_en
-(5.708 ns at FF). That run passed 26 groups and failed record, whose figure
+(5.708 ns at FF). The tile's hand-off SDC of shift mode, written by
+flow/handoff_sdc.tcl on this tile outside make (into a scratch folder),
+holds the case on test_mode and on the 1,355 SE pins. That run passed 26 groups and failed record, whose figure
 of exceptions rose from 2 to 3 with the new case analysis::
 
     fail exceptions: 3, recorded as 2 (within 0.02)
