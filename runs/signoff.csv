@@ -15,16 +15,16 @@ nlc_tile,timed_endpoints,5706
 nlc_tile,wire_length_um,70021.9
 nlc_top,bench_sample_latency_cycles,10
 nlc_top,bench_samples_per_cycle,32
-nlc_top,cell_area_um2,3991.67
+nlc_top,cell_area_um2,4014.62
 nlc_top,core_area_um2,76866.8
 nlc_top,die_area_um2,77470.6
-nlc_top,excepted_endpoints,1048
-nlc_top,exceptions,17
-nlc_top,hold_slack_ns,0.002156
-nlc_top,max_delays_ns,14.941
+nlc_top,excepted_endpoints,1056
+nlc_top,exceptions,19
+nlc_top,hold_slack_ns,0.005825
+nlc_top,max_delays_ns,15.501
 nlc_top,period_ns,0.941
-nlc_top,power_mw,177.94
-nlc_top,setup_slack_ns,0.014577
+nlc_top,power_mw,177.984
+nlc_top,setup_slack_ns,0.010987
 nlc_top,synth_cells,15688
-nlc_top,timed_endpoints,23417
-nlc_top,wire_length_um,621915
+nlc_top,timed_endpoints,23497
+nlc_top,wire_length_um,626523
