@@ -95,13 +95,15 @@ check-floorplan-fails: build/nlc_tile/3_place.odb
 # target fails at the end if any step did: the project's own checks run on
 # what sign-off left behind. Each level's run keeps its exit status in a file
 # beside its report, so that with `make -j2 signoff` the tile's run goes on
-# while the top is still being built.
+# while the top is still being built. The top's run reads the tile's report
+# (its levels check and the tiles' power), which the tile's run empties when
+# it starts, so the top's run waits for it.
 .PHONY: signoff-tile-run signoff-top-run
 signoff-tile-run: tile-final
 	@mkdir -p build/signoff
 	@signoff run signoff/nlc_tile.toml --out build/signoff/nlc_tile; echo $$? > build/signoff/nlc_tile.status
 
-signoff-top-run: top-final
+signoff-top-run: top-final signoff-tile-run
 	@mkdir -p build/signoff
 	@signoff run signoff/nlc_top.toml --out build/signoff/nlc_top; echo $$? > build/signoff/nlc_top.status
 
