@@ -62,16 +62,16 @@ while edges are held are lost (interface datasheet, section 5.3).
 
 in_hold reaches each tile through its port register P0 and the tile's H1
 register, which drives the tile's clock gates and register enables. The
-worst hold-signal slacks on the layout of release 1.0 (the hold-signal
-report of the project's checks on the netlists and extraction of
-top_signoff_16, func mode, setup at SS and hold at FF) are listed in the following table, least over the eight
-tiles.
+worst hold-signal slacks on the current layout (the hold-signal report of
+the project's checks on the netlists and extraction of top_signoff_21, func
+mode, setup at SS and hold at FF) are listed in the following table, least
+over the eight tiles.
 
 ========================================  ====================  ====================
 Path                                      Setup, SS             Hold, FF
 ========================================  ====================  ====================
-P0 to the tile's H1                       +97.4 ps (tile 7)     +195.0 ps (tile 0)
-H1 to the tile's clock gates              +416.9 ps (tile 6)    +179.9 ps (tile 6)
+P0 to the tile's H1                       +23.5 ps (tile 7)     +248.6 ps (tile 0)
+H1 to the tile's clock gates              +416.7 ps (tile 1)    +179.8 ps (tile 1)
 H1 to the tile's register enables         +597.0 ps             +67.2 ps
 ========================================  ====================  ====================
 
@@ -108,8 +108,8 @@ of a slice's ring side it retries reads until the status says data valid.
 A tap write takes effect on all 32 outputs on the same sample. The bench
 case tap_update shows it for six tap writes on RTL, and the same case
 passes on each level's final netlist from four initial states, in the
-gate-level simulation of that level's run (tile_signoff_10,
-top_signoff_16).
+gate-level simulation of that level's run (tile_signoff_16,
+top_signoff_21).
 
 3 Clocks and resets
 ===================
@@ -137,20 +137,20 @@ whose test enable is a constant 1, so a constant on the port would leave the
 registers behind every clock gate untimed. The clock gates' test enables are
 timed from the port at the shift budget.
 
-The clock arrivals of the routed top (run top_signoff_16, the build of
-release 1.0) are listed in the following table. The mean arrival at the port
+The clock arrivals of the routed top (run top_signoff_21, the build of
+a424dee) are listed in the following table. The mean arrival at the port
 registers is the reference of every port budget in section 4.
 
 ==========================================  ======================================
 Figure                                      Value
 ==========================================  ======================================
-smp_clk mean arrival at port registers      474.5 ps at SS, 357.5 ps at TT, 290.1 ps at FF
-smp_clk port register skew                  44.7 ps at SS, 32.7 ps at TT, 32.1 ps at FF (47.05 ps)
-ring_clk mean arrival at port registers     106.6 ps at SS
-clock-pin slew                              49.6 ps at TT (60 ps)
-skew over every smp_clk register and        93.4 ps at SS, 64.8 ps at FF, flat, over
+smp_clk mean arrival at port registers      476.0 ps at SS, 358.7 ps at TT, 291.2 ps at FF
+smp_clk port register skew                  41.1 ps at SS, 37.8 ps at TT, 36.9 ps at FF (47.05 ps)
+ring_clk mean arrival at port registers     106.5 ps at SS
+clock-pin slew                              49.4 ps at TT (60 ps)
+skew over every smp_clk register and        93.2 ps at SS, 71.9 ps at FF, flat, over
 memory of both levels                       15,328 clock pins (100 ps)
-memories ahead of the registers' mean       32.0 to 35.8 ps at SS
+memories ahead of the registers' mean       27.4 to 41.6 ps at SS
 ==========================================  ======================================
 
 4 Port timing
@@ -173,27 +173,26 @@ ring_out_data, ring_out_frame          2.0 ns output  south
 In shift mode every scan port is budgeted at 40% of the 10 ns period.
 
 Every port path meets its budget at SS, TT and FF in both modes in run
-top_signoff_16, the top of release 1.0. The least margins in func mode are
-listed in the following table, read from that run's timing reports. In
-shift mode, which then left the registers behind the clock gates untimed,
-the hold margins were the same, and every setup margin was above 5.1 ns.
+top_signoff_21. The least margins in func mode are listed in the following
+table, read from the endpoint slacks of that run's timing sessions (an
+endpoint counts where its worst path starts or ends at a port). In shift
+mode the hold margins are the same, and every setup margin is above 3.4 ns
+(scan_en to tile 7's scan_en pin at SS).
 
 ================  ===========  ===========  ===========  ==========================================
 Path              SS           TT           FF           Least at
 ================  ===========  ===========  ===========  ==========================================
-input setup       +48.6 ps     +162.9 ps    +225.6 ps    err_data[59] at SS
-input hold        +20.8 ps     +10.6 ps     +6.9 ps      scan_in[34] to u_delay_buffer.read_bank_reg
-output setup      +34.2 ps     +155.4 ps    +237.8 ps    scan_out[28]
-output hold       +67.1 ps     +44.3 ps     +32.5 ps     out_data[179]
+input setup       +54.8 ps     +168.2 ps    +230.4 ps    err_data[59] at SS
+input hold        +25.3 ps     +12.9 ps     +7.0 ps      in_data[187] to u_feed_in.data_p0[187]_reg at FF
+output setup      +34.1 ps     +166.2 ps    +251.7 ps    scan_out[28]
+output hold       +67.0 ps     +45.0 ps     +32.9 ps     out_data[223]
 ================  ===========  ===========  ===========  ==========================================
 
 Read flat across both levels with sign-off's netlists and extraction (the
-project's flat timing check on the build of release 1.0), setup is +14.6 ps at
-SS and hold +0.9 ps at FF in func mode. The least flat hold margin lies on a
-path from tile 1's output to its G1 register. The shift figure of that
-build, +1.9 ps, covers only the registers without a clock gate, because its
-shift constraints held scan_en at the port (section 3), and the flat shift
-timing with every register clocked has not yet been read.
+project's flat timing check on top_signoff_21), setup is +11.0 ps at SS
+and hold +5.2 ps at FF in func mode, and +17.0 ps and +5.2 ps in shift
+mode, with all 15,328 smp_clk register clock pins clocked in each mode.
+The least flat hold margin is the scan input of tile 1's adapt_q register.
 
 5 Floorplan and power
 =====================
@@ -211,9 +210,9 @@ memory has only an abstract view.
 =================  =====================================  ==============================
 Level              Outline                                Power, workload, TT
 =================  =====================================  ==============================
-nlc_tile           85.050 x 65.880 um (5,603.1 um2)       12.83 mW (tile_signoff_10)
-nlc_top            311.202 x 248.940 um (77,470.6 um2)    177.9 mW with eight tiles and
-                                                          eight memories (top_signoff_16)
+nlc_tile           85.050 x 65.880 um (5,603.1 um2)       12.83 mW (tile_signoff_16)
+nlc_top            311.202 x 248.940 um (77,470.6 um2)    178.0 mW with eight tiles and
+                                                          eight memories (top_signoff_21)
 =================  =====================================  ==============================
 
 The keep-out occupies x 113.481 to 135.481 um and y 63.682 to 85.682 um of
@@ -224,7 +223,7 @@ VSS arrays offset by 25 um and aligned so that a bump of each rail lies over
 each of the two memory groups. The static IR drop of the top level was
 analysed with that bump map, and its limit is 2.7% of the supply, on top of
 0.3% inside each tile, so that the two add to at most 3% per rail. The
-drops read 2.268% (VDD) and 2.146% (VSS) at the top (top_signoff_16) and
-0.223% and 0.186% in the tile (tile_signoff_10), 2.492% and 2.333% together
-(IR split check of top_signoff_16).
+drops read 2.261% (VDD) and 2.132% (VSS) at the top (top_signoff_21) and
+0.223% and 0.186% in the tile (tile_signoff_16), 2.484% and 2.319% together
+(IR split check of top_signoff_21).
 They are estimates, since each memory counts at its model's typical power.

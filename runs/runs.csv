@@ -86,3 +86,16 @@ top-signoff-17,nlc_top,4,sign-off,26011,14.6,0.0,2.2,,0,3991.7,,release_1_0.rst
 top-route-10,nlc_top,4,detailed route,,-48.2,-51.6,-8.3,0,0,,,release_1_0_repairs.rst
 tile-signoff-12,nlc_tile,4,sign-off,23353,26.1,0.0,7.9,0,0,3036.7,58.0,release_1_0_repairs.rst
 tile-signoff-13,nlc_tile,4,sign-off,23353,26.1,0.0,7.9,0,0,3036.7,58.0,release_1_0_repairs.rst
+tile-signoff-14,nlc_tile,4,sign-off,23353,26.1,0.0,7.9,0,0,3036.7,58.0,release_1_0_repairs.rst
+top-route-11,nlc_top,4,detailed route,,-48.2,-51.6,-8.3,0,0,,,release_1_0_repairs.rst
+top-eco-18,nlc_top,4,ECO,,-37.0,,0.5,,0,,,release_1_0_repairs.rst
+top-eco-19,nlc_top,4,ECO,,17.6,,5.4,,0,,,release_1_0_repairs.rst
+top-slew-4,nlc_top,4,ECO,,11.0,,5.6,,0,,,release_1_0_repairs.rst
+top-skew-2,nlc_top,4,ECO,,11.0,,5.7,,0,,,release_1_0_repairs.rst
+top-hold-2,nlc_top,4,ECO,,11.0,,5.8,,0,,,release_1_0_repairs.rst
+top-signoff-18,nlc_top,4,sign-off,26263,11.0,0.0,5.8,,0,4014.6,,release_1_0_repairs.rst
+top-signoff-19,nlc_top,4,sign-off,26263,11.0,0.0,5.8,,0,4014.6,,release_1_0_repairs.rst
+tile-signoff-15,nlc_tile,4,sign-off,23353,26.1,0.0,7.9,0,0,3036.7,58.0,release_1_0_repairs.rst
+top-signoff-20,nlc_top,4,sign-off,26263,11.0,0.0,5.8,,0,4014.6,,release_1_0_repairs.rst
+tile-signoff-16,nlc_tile,4,sign-off,23353,26.1,0.0,7.9,0,0,3036.7,58.0,release_1_0_repairs.rst
+top-signoff-21,nlc_top,4,sign-off,26263,11.0,0.0,5.8,,0,4014.6,,release_1_0_repairs.rst

@@ -7,53 +7,55 @@ adapts the taps by LMS from the error that the downstream equalizer returns.
 It is hardened in ASAP7 as one tile (nlc_tile), placed eight times, and a top
 level (nlc_top) with eight delay-buffer memories and the slice's own logic.
 
-![nlc_top routed, release 1.0 (run top_signoff_16): the top's own cells by unit, per-tile registers in black, tiles 0 to 7 and memories outlined, keep-out hatched](runs/top_final.png)
+![nlc_top routed, build of a424dee (run top_signoff_21): the top's own cells by unit, per-tile registers in black, tiles 0 to 7 and memories outlined, keep-out hatched](runs/top_final.png)
 
 ## Targets and results
 
 The requirement's targets are listed in the following table against the
-build of release 1.0: commit 10463f6, built from a clean clone into an
-empty folder by `make -j2 signoff` (runs/release_1_0.rst). Its whole runs
-are tile_signoff_10 and top_signoff_16, both SIGNOFF PASS, with the
-project's checks in the same `make signoff`, and its `--release` runs are
-tile_release_1 and top_release_1. The commits after it repair three
-faults of that release and change the shift and crossing constraints, and
-the current commit is not yet signed off at the top (see Status). A run
-name refers to a record in runs/
-(table of runs in runs/runs.csv). Power and IR figures of the top rest on
-the memory model's typical Liberty power, so they are estimates.
+build of commit a424dee, made from a clean clone into an empty folder by
+`make -j2 signoff` and signed off by `make -j2 signoff` on the same folder
+at commit a10141b. The commits after a424dee changed no stage input: bc0e090
+renewed the top's record and a10141b made the top's sign-off run wait for
+the tile's (runs/release_1_0_repairs.rst, section "Second build from an
+empty folder"). Its whole runs are tile_signoff_16 and top_signoff_21, both
+SIGNOFF PASS, with the project's checks in the same `make signoff`. A run
+name refers to a record in runs/ (table of runs in runs/runs.csv). Power
+and IR figures of the top rest on the memory model's typical Liberty
+power, so they are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock | smp_clk 941 ps, setup at SS, hold at FF | tile: setup +26.1 ps, hold +7.9 ps, signed off | tile_signoff_10 |
-| | | top: setup +14.6 ps at SS, hold +2.2 ps at FF (+8.1 ps at SS), every corner and mode, with the tile's timing views, signed off | top_signoff_16 |
-| | | flat across both levels: setup +14.6 ps at SS, hold +0.9 ps at FF (func), met; in shift mode +1.9 ps over the registers without a clock gate only, since release 1.0's shift constraints left every gated register untimed | top_signoff_16 (flat timing check) |
+| Clock | smp_clk 941 ps, setup at SS, hold at FF | tile: setup +26.1 ps, hold +7.9 ps, signed off | tile_signoff_16 |
+| | | top: setup +11.0 ps at SS, hold +5.8 ps at FF (+8.8 ps at SS), every corner and mode, with the tile's timing views, signed off | top_signoff_21 |
+| | | flat across both levels: setup +11.0 ps at SS (func) and +17.0 ps (shift), hold +5.2 ps at FF in both modes, all 15,328 smp_clk register clock pins clocked in each mode, met | top_signoff_21 (flat timing check) |
 | Throughput | at least 32 samples per cycle | 32 | bench run workload |
 | Sample latency | at most 13 cycles, port to port | 10 | bench run workload |
-| Tap update | all 32 outputs change on the same word | shown for six tap writes, on RTL and on the final netlists | bench run tap_update; gatesim of tile_signoff_10 and top_signoff_16 |
-| Tile size | about 29,000 cells, depth 2 to 4 | 22,120 at synthesis, 23,353 routed, at the maximum depth of 4; the plan is corrected to these figures | tile_synth_first, tile_signoff_10 |
-| Top size | about 12,000 cells of its own | 15,688 at synthesis; 212,835 cells over all levels, against the estimate of about 244,000 | top_signoff_16 (Vt mix check) |
-| Outline | rectangle 1.25:1, fixed at RTL freeze | 311.202 x 248.940 um (1.2501), frozen, 77,471 um2 | top_signoff_16 |
-| Tile utilization | 58% | 57.95% routed, taps included, in a 85.050 x 65.880 um die | tile_signoff_10 (floorplan check) |
-| Channels | at most 12 um, repeaters and per-tile registers only | 9 channels of 2.184 to 11.958 um; 0 of 3,907 channel cells are other logic; 1,532 of 1,600 per-tile copies reached from their tile pins, within 12 um of their tile (68 behind a wider fanout not reached) | top_signoff_16 (floorplan check) |
-| Keep-out | 22 x 22 um at 40% / 30%, M1 to M5 | placed, blocked, 19.0 um from the nearest tile | top_signoff_16 (floorplan check) |
-| Skew | at most 100 ps over every smp_clk register and memory, flat | 93.4 ps at SS and 64.8 ps at FF over 15,328 clock pins (met); memories 32.0 to 35.8 ps ahead of the registers' mean at SS (32.8 to 36.7 at FF) | top_signoff_16 (flat timing check) |
-| Port skew | within 5% of the period of the mean | 44.7 ps at SS, 32.7 ps at TT, 32.1 ps at FF, against 47.05 ps | top_signoff_16 |
-| Slew | 0.32 ns | tile 0.220 ns (FF; 0.213 ns at SS); top 0.290 ns (SS); clock pins 49.6 ps at TT (60 ps) | tile_signoff_10, top_signoff_16 |
-| IR drop | 3% per rail, 0.3% tile, 2.7% top (estimates) | tile 0.223% / 0.186%; top 2.268% / 2.146%; sum 2.492% / 2.333% | tile_signoff_10, top_signoff_16 (IR split check) |
-| Power | on the sustained workload (estimate) | tile 12.83 mW; top 177.9 mW with eight tiles and eight memories | tile_signoff_10, top_signoff_16 |
-| Vt mix | SLVT at most 28% of cells | 0.32% of 212,835 cells over all levels | top_signoff_16 (Vt mix check) |
-| Port budgets | 425 / 375 / 515 ps, ring 2.0 ns | met in the timing and sdc checks of both whole runs; least margins in the integration notes, section 4 | tile_signoff_10, top_signoff_16 |
-| Hold signal | worst slack for each tile reported | setup at least 97.4 ps at SS, hold at least 67.2 ps at FF, every tile | top_signoff_16 (hold-signal report) |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 27 of 30, 20 of 20, and survivors 3, 15 and 29 proved equivalent | top_signoff_16, make formal |
-| Write spacing | outcome stated below the least spacing | refused at 4 to 6 ring cycles, taken from 7, at every phase; release 1.0's crossing bound did not hold the handshake legs to the 1,149 ps that this needs in silicon | bench run write_spacing |
+| Tap update | all 32 outputs change on the same word | shown for six tap writes, on RTL and on the final netlists | bench run tap_update; gatesim of tile_signoff_16 and top_signoff_21 |
+| Tile size | about 29,000 cells, depth 2 to 4 | 22,120 at synthesis, 23,353 routed, at the maximum depth of 4; the plan is corrected to these figures | tile_synth_first, tile_signoff_16 |
+| Top size | about 12,000 cells of its own | 15,688 at synthesis; 213,087 cells over all levels, against the estimate of about 244,000 | top_signoff_21 (Vt mix check) |
+| Outline | rectangle 1.25:1, fixed at RTL freeze | 311.202 x 248.940 um (1.2501), frozen, 77,471 um2 | top_signoff_21 |
+| Tile utilization | 58% | 57.95% routed, taps included, in a 85.050 x 65.880 um die | tile_signoff_16 (floorplan check) |
+| Channels | at most 12 um, repeaters and per-tile registers only | 9 channels of 2.184 to 11.958 um; 0 of 4,010 channel cells are other logic; 1,532 of 1,600 per-tile copies reached from their tile pins, within 12 um of their tile (68 behind a wider fanout not reached) | top_signoff_21 (floorplan check) |
+| Keep-out | 22 x 22 um at 40% / 30%, M1 to M5 | placed, blocked, 19.0 um from the nearest tile | top_signoff_21 (floorplan check) |
+| Skew | at most 100 ps over every smp_clk register and memory, flat | 93.2 ps at SS and 71.9 ps at FF over 15,328 clock pins (met); memories 27.4 to 41.6 ps ahead of the registers' mean at SS (32.7 to 38.6 at FF) | top_signoff_21 (flat timing check) |
+| Port skew | within 5% of the period of the mean | 41.1 ps at SS, 37.8 ps at TT, 36.9 ps at FF, against 47.05 ps | top_signoff_21 |
+| Slew | 0.32 ns | tile 0.220 ns (FF; 0.213 ns at SS); top 0.297 ns (SS); clock pins 49.4 ps at TT (60 ps) | tile_signoff_16, top_signoff_21 |
+| IR drop | 3% per rail, 0.3% tile, 2.7% top (estimates) | tile 0.223% / 0.186%; top 2.261% / 2.132%; sum 2.484% / 2.319% | tile_signoff_16, top_signoff_21 (IR split check) |
+| Power | on the sustained workload (estimate) | tile 12.83 mW; top 178.0 mW with eight tiles and eight memories | tile_signoff_16, top_signoff_21 |
+| Vt mix | SLVT at most 28% of cells | 0.32% of 213,087 cells over all levels | top_signoff_21 (Vt mix check) |
+| Port budgets | 425 / 375 / 515 ps, ring 2.0 ns | met in the timing and sdc checks of both whole runs; least margins in the integration notes, section 4 | tile_signoff_16, top_signoff_21 |
+| Hold signal | worst slack for each tile reported | setup at least 23.5 ps at SS (P0 to H1, tile 7), hold at least 67.2 ps at FF, every tile | top_signoff_21 (hold-signal report) |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 27 of 30, 20 of 20, and survivors 3, 15 and 29 proved equivalent | top_signoff_21, make formal |
+| Write spacing | outcome stated below the least spacing | refused at 4 to 6 ring cycles, taken from 7, at every phase; the four handshake legs are bounded at 560 ps so that this holds in silicon, and the layout meets them (least +17.0 ps at SS) | bench run write_spacing; top_signoff_21 |
 
 ## Status
 
-The current commit is not signed off at the top. It repairs three faults of
-release 1.0 (runs/release_1_0_repairs.rst):
+The current commit is signed off at both levels (tile_signoff_16 and
+top_signoff_21, SIGNOFF PASS, and every project check in the same
+`make signoff` PASS). It repairs three faults of release 1.0
+(runs/release_1_0_repairs.rst):
 
-- the tiles now take ORDER2_DEPTH from nlc_pkg, as the top does, so a build
+- the tiles take ORDER2_DEPTH from nlc_pkg, as the top does, so a build
   at depth 2 or 3 works; before, they kept depth 4. The depth-4 netlists
   are byte-identical to release 1.0's, and `make bench-depth2` runs the
   testbench at depth 2;
@@ -64,11 +66,13 @@ release 1.0 (runs/release_1_0_repairs.rst):
   behind the clock gates are timed, and the flat timing check fails when
   shift clocks fewer registers than func.
 
-The tile of a new empty-folder build is signed off with these
-constraints (tile_signoff_13, SIGNOFF PASS, after the record's exceptions
-figure was renewed). The top of that build was in its first ECO round when
-these records were written, so its sign-off run and the project's checks,
-flat timing among them, have not run with the new constraints.
+No stage of the layout was redone after a424dee; bc0e090 renewed only the
+top's record figures (exceptions, excepted endpoints and max delays, with
+the four new bounds), and a10141b orders the two sign-off runs of
+`make signoff`. signoff/pending is empty. The build is not a release:
+no `signoff run --release` and no `make handoff` were run on it, so the
+hand-off views of release 1.0 (with its old crossing bound and shift case)
+are the last ones written.
 
 Release 1.0 (commit 10463f6) met every target of the specification as its
 constraints stated them. The `signoff` command signed off both levels, in
@@ -76,19 +80,18 @@ the whole runs of `make signoff` (tile_signoff_10, top_signoff_16) and in
 `signoff run --release` (tile_release_1, top_release_1), all SIGNOFF PASS,
 and every project check passed on its netlists and layouts, flat timing
 among them. The build was made from a clean clone into an empty folder.
-`make signoff` on the same build at commit 4e4751c, which added the
-release records, redid no stage and passed again with exit status 0
-(tile_signoff_11, top_signoff_17). signoff/pending lists the items that
-the current commit still has to show at the top.
 
-The margins of release 1.0 that are thin:
+The margins of the current build that are thin:
 
-- port skew at SS, 44.7 ps against 47.05 ps. The earliest port registers,
-  the err_data registers behind the error path's clock gates, already
-  have the slowest flavour in every clock stage;
-- flat hold at FF, +0.9 ps, from tile 1's output to its G1 register;
-- port hold at FF, +6.9 ps, from scan_in[34] (integration notes,
-  section 4).
+- top setup at SS, +11.0 ps, into the enable of one of the error path's
+  clock gates (u_delay_buffer.u_error_gate, the copy by tile 7);
+- port skew at SS, 41.1 ps against 47.05 ps;
+- flat hold at FF, +5.2 ps, into the scan input of tile 1's adapt_q
+  register;
+- port hold at FF, +7.0 ps, from in_data[187] to its port register
+  (integration notes, section 4);
+- the handshake acknowledge legs at SS, +17.0 ps (refresh) and +23.5 ps
+  (write) against their 560 ps bound.
 
 The way to closure is recorded in runs/top_closure.rst, whose sections
 are named below. The fixes that the release rests on are listed below,
@@ -131,7 +134,7 @@ because it came nearest the planned 29,000 cells a tile. The slice
 therefore takes 35 input samples and has six taps and eight memories, as the
 interface datasheet states. The planned size is corrected to the measured
 one: the tile holds about 23,300 cells routed, and all levels hold about
-213,000 cells (212,835) against the estimate of about 244,000. Nothing was
+213,000 cells (213,087 in the current build) against the estimate of about 244,000. Nothing was
 added to reach a count.
 
 The landing checks (`make test`) cover sign-off of the function at both
@@ -160,8 +163,8 @@ signoff`, `make handoff` and `signoff run --release` at both levels.
   build/handoff).
 - Open at the release: no item. The thin margins are listed in
   runs/release_1_0.rst, section "Open items".
-- Found after the release and repaired in later commits, which are not
-  yet signed off at the top: the tiles ignored a depth other than 4, the
+- Found after the release and repaired in later commits, signed off on
+  the build of a424dee (tile_signoff_16, top_signoff_21): the tiles ignored a depth other than 4, the
   crossing bound let the handshake legs exceed what the datasheet's write
   tables need, and shift mode left the registers behind the clock gates
   untimed (runs/release_1_0_repairs.rst).
