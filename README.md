@@ -69,7 +69,9 @@ top_signoff_21, SIGNOFF PASS, and every project check in the same
 No stage of the layout was redone after a424dee; bc0e090 renewed only the
 top's record figures (exceptions, excepted endpoints and max delays, with
 the four new bounds), and a10141b orders the two sign-off runs of
-`make signoff`. signoff/pending is empty. The build is not a release:
+`make signoff`. The current commit differs from a10141b only in records
+and documents, and signoff/pending is empty. Every ECO of this build is a
+stage of the flow; no ECO script or patch stands outside it. The build is not a release:
 no `signoff run --release` and no `make handoff` were run on it, so the
 hand-off views of release 1.0 (with its old crossing bound and shift case)
 are the last ones written.
